@@ -61,9 +61,10 @@ Output
 ~~~~~~
 
 From the slot counter's start, ``out_valid`` is high for one cycle in every
-slot with ``out_i`` and ``out_q``. The sample of slot t leaves 27 cycles after
-the branch samples of slot t - D were presented (the fixed latency of the
-specification). ``out_sym_start`` is high with ``out_valid`` on the first
+slot with ``out_i`` and ``out_q``. The output sample of slot t is presented
+27 cycles after the cycle in which the branch samples of slot t were
+presented, and with d = 0 and mu = 0 it is made from the branch samples of
+slot t - D, so a sample crosses the block in 27 + 4D cycles. ``out_sym_start`` is high with ``out_valid`` on the first
 sample of each FFT window while the reference is locked. Outputs are low while
 the core is in reset.
 
@@ -74,8 +75,9 @@ The slave has one transaction in progress at a time. It accepts a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, asserting
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and answers on
 the B channel. It accepts a read on the AR channel and answers on the R
-channel. When a read and a write are both waiting in the same cycle, the read
-is accepted first. Byte strobes are honoured for every register. Addresses
+channel. When a read and a write are both waiting in the same cycle, the one of the
+kind not served last is accepted first, so that neither can starve the other.
+Byte strobes are honoured for every register. Addresses
 that hold no register read as zero and ignore writes, with response OKAY.
 
 A register write is in effect in the core domain no later than the cycle in
@@ -83,15 +85,17 @@ which ``s_axi_bvalid`` rises. A read returns the register's value in the cycle
 in which the request reached the core domain.
 
 The ready outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are
-low while either synchronized reset is asserted, so no transfer is accepted
-while the logic behind the port is in reset. ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low while the AXI reset is asserted.
+low while either reset is asserted, so no transfer is accepted while the logic
+behind the port is in reset. For the core reset they take the first stage of
+its synchronizer and fall at or before the ``axi_clk`` edge at which the core
+logic enters reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
+third ``axi_clk`` edge after ``axi_aresetn`` falls until it rises again.
 
 Resets
 ~~~~~~
 
 Each reset pin is synchronized in its own domain for assertion and release, so
-it takes effect at the second rising edge of its clock after the pin changes.
+it takes effect at the third rising edge of its clock after the pin changes.
 
 * A core reset alone clears the datapath, the slot counter, every configuration
   and status register, the BIST controller and the partitions. Outputs are low
@@ -138,8 +142,11 @@ address      name    access reset      fields
 Macro M of a partition is 0 ``dl0_even``, 1 ``dl0_odd``, 2 ``dl1_even``,
 3 ``dl1_odd``, 4 ``hist``.
 
-A write of K outside 1 to 8, or of D outside the accepted range (33 to 989 for
-TAPS = 4), is ignored and sets ``CFG_ERR``. K and MARGIN are used from the next
+The range of K and D is checked on the value after the byte strobes are
+applied. A write that would give K outside 1 to 8, or D outside the accepted
+range (33 to 989 for TAPS = 4), is ignored as a whole, MARGIN included, and
+sets ``CFG_ERR``. When hardware sets an ERR bit in the cycle in which a write
+clears it, the bit stays set. K and MARGIN are used from the next
 window whose last slot follows the write. D takes effect at the next output
 boundary, with the tap caches reloaded.
 
@@ -168,7 +175,7 @@ index name   access reset  fields
 4     ANGLE  RO     0      a of the latest ready window
 5     DELTA  RO     0      d in effect, 1/32 sample, sign-extended
 6     THETA  RO     0      phase offset in effect
-7     INC    RO     0      phase increment in effect
+7     INC    RO     0      phase increment in effect, bits 15:0 of 17
 8     STATE  RO     0      [0] report valid; [1] output not forced to zero
 ===== ====== ====== ====== ============================================
 

@@ -55,13 +55,15 @@ bist     0             0           functional periods        memory BIST
 ======== ============= =========== ========================= ====================
 
 There are two resets, ``rst_n`` for the core domain and ``axi_aresetn`` for
-the AXI protocol logic. Each reset pin is sampled by a two-flop synchronizer in
+the AXI protocol logic. Each reset pin is sampled by a three-flop synchronizer in
 its own clock domain at the top, for assertion as well as release, so every
 flop in the block sees its reset change only at a clock edge of its domain and
 all reset paths are timed. This keeps a reset edge from reaching part of a
 crossing register in one cycle and the rest in the next. Assertion and release
-therefore take effect at the second rising edge of the domain's clock after the
-pin changes. In ``test_mode`` the synchronizer outputs follow the reset pins
+therefore take effect at the third rising edge of the domain's clock after the
+pin changes. The AXI slave takes the core reset from the first stage, so that
+its ready outputs are low before the core logic enters reset, whichever
+``core_clk`` edge the reset arrives at. In ``test_mode`` the synchronizer outputs follow the reset pins
 directly, so that reset is controllable during scan.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
@@ -89,15 +91,18 @@ operation                    definition
 ============================ ==================================================
 
 Angles are 16-bit values in which 65,536 is one full turn. ``angle(x, y)`` of
-two signed values of at most 32 bits is computed by this CORDIC, with x and y
-first sign-extended to 36 bits:
+two signed values of at most 32 bits is computed by this CORDIC:
 
-1. If x = 0 and y = 0 the angle is 0.
-2. z = 0. If x < 0, then x = -x, y = -y and z = 32,768.
-3. For i = 0 to 15: if y >= 0, then x, y, z become
+1. If y = 0 and x >= 0 the angle is 0. This keeps the reference branch's
+   correlation with itself at exactly zero.
+2. Both values are shifted left by the same amount s, the largest in 0 ... 30
+   for which max(|x|, |y|) << s stays below 2^31, so that small inputs keep
+   the accuracy of large ones. The values are then sign-extended to 36 bits.
+3. z = 0. If x < 0, then x = -x, y = -y and z = 32,768.
+4. For i = 0 to 15: if y >= 0, then x, y, z become
    ``x + (y >>> i)``, ``y - (x >>> i)``, ``z + A[i]``; otherwise
    ``x - (y >>> i)``, ``y + (x >>> i)``, ``z - A[i]``.
-4. The result is z modulo 65,536, read as a signed 16-bit value.
+5. The result is z modulo 65,536, read as a signed 16-bit value.
 
 ``A[i]`` is ``floor(65536 * atan(2^-i) / (2 pi) + 0.5)``:
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
@@ -124,8 +129,11 @@ BIST. Every unit of both levels works on this slot count. Below, x_b(t) is the
 sample of branch b captured in slot t, and y_b(t) and z_b(t) are the branch's
 interpolator and rotator outputs for slot t.
 
-A branch is in step in slot t when its valid is high in phase 0 and low in
-phases 1 to 3 of the slot. A branch that is not in step in a slot has x_b(t)
+A branch is in step in slot t when its valid is high in phase 0 of slot t and
+was low in phases 1 to 3 of slot t - 1 (slot 0 after a core reset needs only
+the phase 0 valid). The decision is then complete in the cycle that captures
+the sample. A valid in a wrong phase brings no sample and makes the next slot
+out of step. A branch that is not in step in a slot has x_b(t)
 taken as zero. It still makes every SRAM access of that slot, writes its zero
 sample and a zero correlator product, and subtracts the old history word, so
 that the moving sum stays exact. Its sticky error bit is set. The top counts
@@ -148,9 +156,12 @@ Restart
 The datapath of a partition restarts at slot f, which is slot 0 after a core
 reset. After BIST it is the first window start (t a multiple of 1,152) that
 begins after the functional hold is released. Between the start of BIST and f
-the branch outputs are zero and the macros see no functional access. A restart
-clears the moving sums, the tap cache, the loop states (d, the frequency
-increment, the phase accumulator and the phase offset) and the fill count.
+the branch outputs are zero and the macros see no functional access. A restart clears the moving sums, the peak search, the tap cache, the fill
+count and every loop state: d_acc, d_target, d, the frequency increment, the
+phase accumulator, the phase offset and the reference correlation sums. It
+does not touch the top's state. The top sees no valid report during BIST, so
+its lock is cleared at the next boundary with a new window (see Ranking,
+weights and reference).
 
 Input and delay line
 ~~~~~~~~~~~~~~~~~~~~
@@ -200,9 +211,9 @@ it reports for each branch:
 
 * quality q, 31 bits unsigned;
 * peak index p = (peak slot) mod 1,152, 11 bits;
-* valid, which is 1 when the window starts at least 1,152 slots after f (the
-  moving sum is then exact for the whole window); a report that is not valid
-  has q = 0;
+* valid, which is 1 when the window starts at least 1,152 slots after the
+  latest restart f and no slot of the window was held for BIST (the moving sum
+  is then exact for the whole window); a report that is not valid has q = 0;
 * the peak angle a = angle(Sr, Si), kept inside the partition.
 
 A window's results are ready at slot t_end + 64, where t_end is its last slot.
@@ -213,46 +224,56 @@ Output boundaries
 ~~~~~~~~~~~~~~~~~
 
 Delay, frequency, weights and reference change only at an output boundary,
-which is the first output slot of a cyclic prefix. With D the programmed
-delay in effect and P the reference peak index in effect (``ref_peak``), slot t
-is a boundary when ``(t - 1 - D - P) mod 1152 = 0``. The reference branch's
-symbol ends at input slot P, leaves the interpolator D slots later, and the
-next cyclic prefix starts one slot after that. Because P moves by at most one
-per boundary, successive boundaries are 1,151, 1,152 or 1,153 slots apart, so a
-change of P never doubles or drops a boundary. Before the first lock P is 0.
+which is the first output slot of a cyclic prefix. The reference branch's
+symbol ends at input slot P (the reference peak index, ``ref_peak``), leaves
+the interpolator D slots later, and the next cyclic prefix starts one slot
+after that. Boundaries therefore fall on slots t with
+``t mod 1152 = (1 + D + P) mod 1152``, with D and P the values in effect.
 
-At a boundary B the values below take effect for output slot B, computed from
-the latest window whose results are ready at B (t_end + 64 <= B) and that has
-not been used at an earlier boundary. When there is no such window only D,
-the phase offset and the stepping of d change.
+The first boundary after a core reset is slot 1 + D (P is 0 before the first
+lock). After a boundary B, with D and P as they are from B on, the next
+boundary is the first slot later than B + 575 that satisfies the rule. While D
+is unchanged and P moves by at most one, successive boundaries are therefore
+1,151, 1,152 or 1,153 slots apart, and a change of P never doubles or drops a
+boundary. After the first lock, which moves P by up to 576, and after a change
+of D, the next boundary is 576 to 1,727 slots away.
+
+At a boundary B the values below take effect for output slot B. A window's
+results are used at the first boundary B with t_end + 64 <= B, and at most
+once. A boundary with no such window changes only D and the phase offset.
+D is taken at slot B - 2: a D written later waits for the following boundary.
 
 Timing loop
 ~~~~~~~~~~~
 
 The branch's delay is D + d, where d is in 1/32 of a sample and limited to
--1,024 ... 1,024 (+-32 samples). At a boundary with a new window, with the
-reference locked and the branch's report valid:
+-1,024 ... 1,024 (+-32 samples). The loop filter keeps d_acc in 1/8,192 of a
+sample (20 bits), so that small errors are not lost in the shift. At a
+boundary with a new window, with the reference locked from that boundary on
+and the branch's report valid:
 
-* ``e = clamp(fold(P_new - p), -32, 32)`` and
-* ``d_target = d_target + ((32 * e - d_target) >>> kt)``,
+* ``e = clamp(fold(P_new - p), -32, 32)``,
+* ``d_acc = d_acc + ((8192 * e - d_acc) >>> kt)`` and
+* ``d_target = rnd(d_acc, 8)``,
 
 where P_new is the reference peak index that takes effect at this boundary and
 kt is the branch's timing gain register (0 to 7, where 0 moves at once). The
 sign makes a late branch (p > P) get less delay, so its symbols line up with
-the reference's.
+the reference's. kt and kp are taken at slot B - 2.
 
-d follows d_target by at most one sample per slot:
-``d(t) = d(t - 1) + clamp(d_target - d(t - 1), -32, 32)``, from the boundary
-slot onwards. The integer delay N(t) = floor(D + d(t) / 32) therefore changes
-by at most one per slot, and the fractional part is ``mu = d mod 32``.
+d follows d_target by at most one sample per slot, in every slot:
+``d(t) = d(t - 1) + clamp(d_target - d(t - 1), -32, 32)``. The integer delay
+N(t) = floor(D + d(t) / 32) therefore changes by at most one per slot, and
+the fractional part is ``mu = d mod 32``. At a boundary that changes D, d
+jumps to d_target instead.
 
 Frequency and phase loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The angle of the correlation peak measures the frequency offset over 1,024
 samples. At a boundary with a new window, the reference locked and the report
-valid, the phase increment per slot becomes ``inc = -a`` (16 bits, in units of
-2^-26 of a turn). The phase accumulator is 26 bits, is 0 at slot f and
+valid, the phase increment per slot becomes ``inc = -a`` (17 bits, so that
+a = -32,768 gives +32,768, in units of 2^-26 of a turn). The phase accumulator is 26 bits, is 0 at slot f and
 advances by inc every slot: ``phi(t + 1) = phi(t) + inc(t)``.
 
 The carrier phase of each branch is aligned to the reference branch by the
@@ -262,7 +283,8 @@ phase offset theta (16 bits, 65,536 to a turn). Over each boundary period
 * ``Cr = sum (zi' * ri' + zq' * rq')`` and ``Ci = sum (zq' * ri' - zi' * rq')``
 
 where z' = z_b(t) >>> 8 and r' = ref(t) >>> 8 are 8-bit values and ref(t) is
-the reference branch's output z for the same slot, returned by the top. The
+the output z for the same slot of the branch that is the reference in slot t,
+returned by the top. The
 new offset ``theta = theta - (angle(Cr, Ci) >>> kp)`` takes effect at slot
 B + 16, where kp is the branch's phase gain register (0 to 7). With no
 reference, ref(t) is zero and theta does not change. The reference branch
@@ -327,21 +349,25 @@ Ranking, weights and reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At each boundary with a new window the top forms the eligible set E: branches
-whose report is valid and that were in step at the window's last slot. K and
+whose report is valid with q > 0 and that were in step at the window's last
+slot. K and
 the reference margin m are the register values at the window's last slot.
 
 * The branches of E are ranked by q, highest first; equal q ranks the lower
   branch number first. The first min(K, |E|) are kept.
-* With e the bit position of the highest set bit of the largest kept q, each
-  kept branch gets ``w = (q << 15) >> e`` (16 bits unsigned, the largest with
-  bit 15 set) and every other branch gets w = 0.
+* Maximal-ratio weights follow the branch amplitude, and q grows with its
+  square, so each kept branch takes ``r = floor(sqrt(q))`` (16 bits). With e
+  the bit position of the highest set bit of the largest kept r, each kept
+  branch gets ``w = (r << 15) >> e`` (16 bits unsigned, the largest with bit
+  15 set) and every other branch gets w = 0.
 * ``recip = floor(2^33 / sum(w))``, 19 bits unsigned, by a sequential divider.
 * If E is empty, all weights are zero, the reference is dropped and the lock is
-  cleared.
+  cleared. P keeps its value.
 * If there is no reference, or the reference is not in E, the best-ranked
   branch of E becomes the reference at once.
 * Otherwise the reference changes to the best-ranked branch b of E only when
-  ``q_b > q_ref + (q_ref >> m)`` (with m = 0, when q_b > q_ref).
+  q_b exceeds a threshold: q_ref for m = 0, and ``q_ref + (q_ref >> m)`` for
+  m = 1 to 15.
 * On the first lock after a reset or after the lock was cleared, P is set to
   the reference's peak index. Otherwise P moves one step towards the
   reference's peak index: ``P = (P + sign(fold(p_ref - P))) mod 1152``.
@@ -352,7 +378,7 @@ Weighting, adder tree and normalizer
 For output slot t, with the weights in effect at t:
 
 * ``acc = sum over b of w_b * z_b(t)``, 35 bits, separately for I and Q;
-* ``out = sat16(rnd(rnd(acc, 16) * recip, 17))``.
+* ``out = sat16(rnd(rnd(acc, 14) * recip, 19))``, with rnd(acc, 14) of 21 bits.
 
 When all weights are zero the output is zero and the status bit ``NONE`` is
 set. A multiplier shared over the slot beside each partition forms the four
@@ -362,11 +388,11 @@ levels that converge at the middle of the east column.
 Symbol tag and reference stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the reference is locked, ``out_sym_start`` marks output slot t when
-``(t - 129 - D - P) mod 1152 = 0``, the first sample of the FFT window of the
-reference branch's symbol. It travels with the data through the same fixed
-latency. Because P moves by at most one per boundary and only 128 slots before
-a tag, successive tags are 1,151, 1,152 or 1,153 samples apart.
+While the reference is locked, ``out_sym_start`` marks output slot B + 128
+for every boundary B, the first sample of the FFT window of the reference
+branch's symbol. It travels with the data through the same fixed latency.
+Successive tags are as far apart as the boundaries: 1,151, 1,152 or 1,153
+samples while D is unchanged and the lock holds.
 
 The top returns the reference branch's output z_ref(t) to every partition each
 slot (``ref_i``, ``ref_q``), and zero when there is no reference.
@@ -382,7 +408,9 @@ Latency
 -------
 
 Latency from the west pins to the east pins is L0 + 4D cycles, with L0 = 27
-for every branch: the sample presented with ``brN_valid`` in cycle c, with
+for every branch. L0 is defined at d = 0: d is the alignment delay that lines
+up a branch that arrives early or late with the reference, so the latency of
+the signal itself is the same for every branch. In detail, the sample presented with ``brN_valid`` in cycle c, with
 d = 0 and mu = 0, is presented with ``out_valid`` in cycle c + 27 + 4D. The
 split is: top input 1, partition input 1, delay line and tap cache 4,
 interpolator 5, rotator 4, partition output 1, top capture 1, weighting 4,
@@ -396,8 +424,8 @@ Memory BIST
 
 The controller at the top runs March C- on all 20 macros in parallel over
 addresses 0 to 511, one operation per cycle:
-up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with the
-background of all zeros and all ones. The 256-word macros are disabled above
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), where 0
+is a word of all zeros and 1 a word of all ones, 5,120 operations in all. The 256-word macros are disabled above
 address 255 and their compares are masked there, because such a macro keeps
 its last output.
 

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again after each change to the architecture.
+Each row gives the failing case that was shown, its severity, the fix now in
+the specification and the test or run that covers it. Bench runs are named by
+their plusarg (``test=NAME``) in the top-level testbench. A cover marked
+*planned* names a check that has not run yet.
+
+First review
+------------
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+R1  high     Two equal branches with carrier phases 180     The top returns the reference branch's aligned  ``test=carrier_phase``
+             degrees apart cancel, because the correlation  output, and each branch's phase loop correlates
+             angle carries the frequency offset and not     its own output with it over each boundary
+             the branch's phase.                            period.
+R2  high     A core reset in mid-traffic clears the moving  Fill counts force x(t - 1024) to zero for       ``test=core_reset``,
+             sum but not the 128 stored products, so the    1,024 slots and the subtracted word for 128     ``test=bist_traffic``, the
+             sum keeps a wrong offset for good.             slots after every restart.                      four-state reset simulation
+                                                                                                            (planned)
+R3  high     With TAPS = 6 and D = 0 the latency budget     The filter is centred on D + d, so its group    ``test=workload`` and
+             reached 35 cycles, over 32.                    delay is part of D; weighting is budgeted at    ``test=delay_limits``
+                                                            four cycles; L0 = 27.                           (``fixed_latency_cycles`` per
+                                                                                                            branch, smallest and largest D)
+R4  high     Two equal branches trading rank moved every    The reference changes only by a margin, P moves ``test=rank_swap``
+             read position by two samples in one slot.      by at most one per boundary and N by at most
+                                                            one per slot.
+R5  medium   A reference peak at index 1,150 and a branch   Peak offsets are folded modulo 1,152 into       ``test=window_edge``
+             four samples later at index 2 gave             -576 ... 575 before use.
+             d = -1,148.
+R6  medium   Per-branch slot counters let one branch's      One slot counter at the top, sent on            ``test=valid_slip``
+             write land in the other's read phase of the    ``in_slot``; an out-of-step sample is taken as
+             shared history macro.                          zero.
+R7  medium   D = 0 with a branch three samples behind the   D is accepted only within the range that keeps  ``test=delay_limits``
+             reference read a sample about 1,021 samples    every tap between written and overwritten.
+             old.
+R8  medium   The hold and ``A_BIST_EN`` changed together,   Hold, two idle cycles, then ``A_BIST_EN``, and  ``test=bist_stuck``,
+             and the 256-word macro's last output failed    the reverse on exit; compares masked above 255  ``test=bist_traffic`` (idle
+             the descending March element.                  on the 256-word macro.                          rule asserted in the bench's
+                                                                                                            macro models)
+R9  low      A 512x32 macro and its 32 capture flops are    The macro and its capture-flop leaves hang      SRAM path report after clock
+             34 clock sinks, over the fanout limit of 8.    under one parent buffer, with 0.15 ns of skew   tree and routing (planned)
+                                                            budgeted.
+R10 low      Slow-corner hold at the macro inputs reaches   About 0.65 ns of padding (0.85 ns on 256x48     Hold in sign-off at both
+             1.08 ns, against 0.5 ns in the first budget.   data) in the pin-edge bands, counted in the     corners and hold cells per
+                                                            size.                                           macro band (planned)
+=== ======== ============================================== =============================================== ==============================
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements. Each one held
+for the plan and changed the specification.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+S1  high     With the reference peak at 100 and a branch    d is the reference peak minus the branch's      ``test=late_early``, checked
+             five samples late (peak 105), d = +5 delays    peak, folded, so a late branch gets less        against the transmitted signal
+             it further and doubles the misalignment.       delay.
+S2  medium   A tag derived from a window position jumps     Boundaries and tags follow                      ``test=window_edge``
+             from 1,151 to 0 when the peak drifts across    (t - c - D - P) mod 1152 with P moving by at
+             the window edge, doubling or dropping a tag.   most one per boundary, so tags are 1,151 to
+                                                            1,153 samples apart.
+S3  medium   A reference branch whose valid stops keeps     Missed slots still subtract the old history     ``test=ref_loss``,
+             its frozen moving sum, stays the reference     word and write a zero product; the reference    ``test=valid_slip``
+             and drags P and the other branches.            must be eligible and is replaced at once when
+                                                            it is not.
+S4  medium   Weights, delay and phase changed at the end    Every change takes effect at an output          ``test=rank_swap``
+             of a free-running search window, in the        boundary, the first slot of the output's
+             middle of an FFT window.                       cyclic prefix; the partitions get it on
+                                                            ``ref_sym``.
+S5  medium   BIST in mid-traffic left the old moving sum    A restart clears the moving sums with the fill  ``test=bist_traffic``
+             in the accumulator while the history was       counts.
+             overwritten.
+S6  medium   The AXI reset's asynchronous assertion could   Both resets are synchronized for assertion as   ``test=axi_reset``,
+             clear part of a request while the core side    well as release, so every reset edge is a       ``test=core_reset``; recovery
+             sampled it.                                    timed path.                                     and removal in sign-off
+                                                                                                            (planned)
+=== ======== ============================================== =============================================== ==============================
+
+Review of the revised plan
+--------------------------
+
+The specification that took in the second review's fixes was reviewed again
+by a reader who had only the requirements and the specification. The faults
+below were shown with worked cases and changed the specification.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+V1  high     A valid high in phase 0 and again in phase 2   A slot is judged on phase 0 of slot t and       ``test=valid_slip``
+             of the same slot could not be judged before    phases 1 to 3 of slot t - 1, complete when the
+             the sample was written.                        sample is captured.
+V2  medium   The timing filter's floor stalled d_target at  d_acc keeps eight more fraction bits and        ``test=late_early``
+             29/32 for kt = 2 and never moved it for        d_target is rounded from it.
+             kt = 7 with errors of up to three samples.
+V3  medium   The CORDIC gave -1,798 for angle(2, 0), so     Inputs are shifted left to full scale first,    ``test=carrier_phase``
+             the reference's self-correlation turned its    and y = 0 with x >= 0 gives exactly 0.
+             phase.
+V4  medium   After the first lock the next boundary could   The next boundary is the first slot later than  ``test=window_edge``,
+             come one slot later, giving a phase update     B + 575 that meets the boundary rule, so        ``test=delay_limits``
+             from one slot of data.                         boundaries are 576 to 1,727 slots apart after
+                                                            a lock or a change of D, else 1,151 to 1,153.
+V5  medium   A branch of tiny amplitude reports a valid     Eligibility needs q > 0.                        ``test=ref_loss``
+             q = 0; with all such, sum(w) = 0 and the
+             divider divides by zero.
+V6  medium   A write of D between the pre-strobe and the    D is taken at slot B - 2; a later write waits   ``test=delay_limits``
+             boundary reached the top but not the           for the next boundary.
+             partitions.
+V7  medium   The interface stated the latency from slot     The interface states 27 + 4D cycles from the    ``test=workload``,
+             t - D, 4D cycles short.                        branch pins to the east pins.                   ``test=delay_limits``
+V8  medium   The margin formula at m = 0 asked for twice    m = 0 means any higher quality; m = 1 to 15     ``test=rank_swap``
+             the reference's quality, against its text.     adds q_ref >> m.
+V9  low      Double rounding in the normalizer turned odd   The accumulator is rounded by 14 bits and the   ``test=workload``
+             single-branch outputs into the next even       product by 19.
+             value.
+V10 low      Weights proportional to q are proportional     Weights come from floor(sqrt(q)).               ``test=carrier_phase``,
+             to the square of the branch amplitude, which                                                   ``test=workload``
+             is not maximal-ratio combining (0.21 dB lost
+             with amplitudes 1 and 0.5).
+V11 low      A fixed read-first rule lets a polling master  Priority alternates between reads and writes.   ``test=axi_reset``
+             starve writes.
+V12 low      A core reset reaching the AXI side two         Three-flop synchronizers; the AXI side takes    ``test=core_reset``
+             synchronizer stages late let a transfer be     the core reset from the first stage.
+             accepted while the core was in reset.
+V13 low      The latency limit read literally conflicts     L0 is defined at d = 0; d is alignment delay.   ``test=late_early``
+             with d of up to 32 samples.
+V14 low      The plan lacked floorplan, pin order, power    The specification derives them.                 Floorplan check in CI
+             grid and IR split.                                                                             (planned)
+=== ======== ============================================== =============================================== ==============================
+
+One point was left as it is. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the
+third ``axi_clk`` edge after ``axi_aresetn`` falls, not with the pin, because
+the AXI reset is synchronized for assertion too. The interconnect that drives
+the reset is in reset itself over that time.

@@ -1,0 +1,217 @@
+module bp_peak
+  import dcb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [1:0]  cycle_phase,
+  input  logic        in_slot,
+  input  logic [10:0] slot_pos,
+  input  logic        slot_win_valid,
+
+  input  logic [31:0] sum0_re,
+  input  logic [31:0] sum0_im,
+  input  logic [31:0] sum1_re,
+  input  logic [31:0] sum1_im,
+
+  input  logic             angle_done,
+  input  logic             angle_branch,
+  input  logic [15:0]      angle,
+  output logic [1:0]       angle_request,
+  output logic [1:0][31:0] done_re,
+  output logic [1:0][31:0] done_im,
+
+  output logic [1:0][10:0] done_peak,
+  output logic [1:0][15:0] done_angle,
+  output logic [1:0]       done_valid,
+
+  input  logic        rep_load,
+  output logic [1:0]  rep_valid,
+  output logic [30:0] rep_q0,
+  output logic [30:0] rep_q1,
+  output logic [10:0] rep_peak0,
+  output logic [10:0] rep_peak1,
+
+  input  logic             ready_load,
+  output logic [1:0][30:0] ready_q,
+  output logic [1:0][10:0] ready_peak,
+  output logic [1:0][15:0] ready_angle,
+  output logic [1:0]       ready_valid
+);
+
+  logic [1:0][30:0] done_q;
+
+  // magnitude of the moving sum, one branch every other cycle
+  logic [31:0] mag_re;
+  logic [31:0] mag_im;
+  logic [30:0] quality;
+  logic        mag_clk;
+
+  assign mag_re = cycle_phase[1] ? sum1_re : sum0_re;
+  assign mag_im = cycle_phase[1] ? sum1_im : sum0_im;
+
+  dcb_clock_gate u_gate_mag (.clk(clk), .enable(!cycle_phase[0]), .test_enable(scan_en), .gated_clk(mag_clk));
+
+  always_ff @(posedge mag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality <= '0;
+    end else begin
+      quality <= 31'(mag_re[31] ? -mag_re : mag_re) + 31'(mag_im[31] ? -mag_im : mag_im);
+    end
+  end
+
+  // slot of the sums being searched, two slots behind the counter
+  logic [10:0] search_pos;
+  logic        search_first;
+  logic [1:0]  window_valid_delay;
+  logic        delay_clk;
+
+  assign search_pos = (slot_pos >= 11'd2) ? slot_pos - 11'd2 : slot_pos + 11'(SYMBOL_LEN - 2);
+  assign search_first = (search_pos == 11'd0);
+
+  dcb_clock_gate u_gate_delay (.clk(clk), .enable(in_slot), .test_enable(scan_en), .gated_clk(delay_clk));
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid_delay <= '0;
+    end else begin
+      window_valid_delay <= {window_valid_delay[0], slot_win_valid};
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_branch
+    logic        search;
+    logic        better;
+    logic [30:0] max_q;
+    logic [10:0] max_peak;
+    logic [31:0] max_re;
+    logic [31:0] max_im;
+    logic        max_valid;
+    logic        request;
+    logic [30:0] final_q;
+    logic [10:0] final_peak;
+    logic [31:0] final_re;
+    logic [31:0] final_im;
+    logic        final_valid;
+    logic [15:0] final_angle;
+    logic [30:0] keep_q;
+    logic [10:0] keep_peak;
+    logic [15:0] keep_angle;
+    logic        keep_valid;
+
+    assign angle_request[b] = request;
+    assign done_q[b] = final_q;
+    assign done_peak[b] = final_peak;
+    assign done_re[b] = final_re;
+    assign done_im[b] = final_im;
+    assign done_valid[b] = final_valid;
+    assign done_angle[b] = final_angle;
+    assign ready_q[b] = keep_q;
+    assign ready_peak[b] = keep_peak;
+    assign ready_angle[b] = keep_angle;
+    assign ready_valid[b] = keep_valid;
+    logic [31:0] sum_re;
+    logic [31:0] sum_im;
+
+    assign search = (cycle_phase == 2'(2 * b + 1));
+    assign better = search_first || (quality > max_q);
+    assign sum_re = (b == 0) ? sum0_re : sum1_re;
+    assign sum_im = (b == 0) ? sum0_im : sum1_im;
+
+    logic max_clk;
+    logic valid_clk;
+    logic done_clk;
+    logic angle_clk;
+    dcb_clock_gate u_gate_max (.clk(clk), .enable(search && better), .test_enable(scan_en), .gated_clk(max_clk));
+    dcb_clock_gate u_gate_valid (.clk(clk), .enable(search), .test_enable(scan_en), .gated_clk(valid_clk));
+    dcb_clock_gate u_gate_done (.clk(clk), .enable(search && search_first), .test_enable(scan_en), .gated_clk(done_clk));
+    dcb_clock_gate u_gate_angle (.clk(clk), .enable(angle_done && (angle_branch == 1'(b))), .test_enable(scan_en), .gated_clk(angle_clk));
+
+    always_ff @(posedge max_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        max_q <= '0;
+        max_peak <= '0;
+        max_re <= '0;
+        max_im <= '0;
+      end else begin
+        max_q <= quality;
+        max_peak <= search_pos;
+        max_re <= sum_re;
+        max_im <= sum_im;
+      end
+    end
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        max_valid <= 1'b0;
+        request <= 1'b0;
+      end else begin
+        max_valid <= window_valid_delay[1];
+        request <= search_first;
+      end
+    end
+
+    // the finished window moves out as the next one starts
+    always_ff @(posedge done_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        final_q <= '0;
+        final_peak <= '0;
+        final_re <= '0;
+        final_im <= '0;
+        final_valid <= 1'b0;
+      end else begin
+        final_q <= max_q;
+        final_peak <= max_peak;
+        final_re <= max_re;
+        final_im <= max_im;
+        final_valid <= max_valid;
+      end
+    end
+
+    always_ff @(posedge angle_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        final_angle <= '0;
+      end else begin
+        final_angle <= angle;
+      end
+    end
+
+    logic ready_clk;
+    dcb_clock_gate u_gate_ready (.clk(clk), .enable(ready_load), .test_enable(scan_en), .gated_clk(ready_clk));
+
+    always_ff @(posedge ready_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        keep_q <= '0;
+        keep_peak <= '0;
+        keep_angle <= '0;
+        keep_valid <= 1'b0;
+      end else begin
+        keep_q <= final_q;
+        keep_peak <= final_peak;
+        keep_angle <= final_angle;
+        keep_valid <= final_valid;
+      end
+    end
+  end
+
+  // report held from one strobe to the next
+  logic rep_clk;
+  dcb_clock_gate u_gate_rep (.clk(clk), .enable(rep_load), .test_enable(scan_en), .gated_clk(rep_clk));
+
+  always_ff @(posedge rep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_valid <= '0;
+      rep_q0 <= '0;
+      rep_q1 <= '0;
+      rep_peak0 <= '0;
+      rep_peak1 <= '0;
+    end else begin
+      rep_valid <= {done_valid[1], done_valid[0]};
+      rep_q0 <= done_valid[0] ? done_q[0] : 31'd0;
+      rep_q1 <= done_valid[1] ? done_q[1] : 31'd0;
+      rep_peak0 <= done_peak[0];
+      rep_peak1 <= done_peak[1];
+    end
+  end
+
+endmodule
