@@ -1,0 +1,171 @@
+module dcb_axi_slave (
+  input  logic         axi_clk,
+  input  logic         axi_rst_n,
+  input  logic         axi_early_n,
+  input  logic         core_early_n,
+  input  logic         scan_en,
+  input  logic [11:0]  s_axi_awaddr,
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  output logic [1:0]   s_axi_bresp,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  input  logic [11:0]  s_axi_araddr,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+  output logic         req_toggle,
+  output logic         req_write,
+  output logic [11:0]  req_addr,
+  output logic [31:0]  req_wdata,
+  output logic [3:0]   req_wstrb,
+  input  logic         ack_toggle,
+  input  logic         core_up,
+  input  logic         core_busy,
+  input  logic [31:0]  core_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    RESPOND
+  } state_t;
+
+  state_t      state;
+  logic        capture_clk;
+  logic        awvalid_r;
+  logic        wvalid_r;
+  logic        arvalid_r;
+  logic [11:0] awaddr_r;
+  logic [11:0] araddr_r;
+  logic        write_ready;
+  logic        read_ready;
+  logic        accept;
+  logic        take_read;
+  logic        take_write;
+  logic        read_last;
+  logic        slave_error;
+
+  // valids registered at the pins
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      awvalid_r <= 1'b0;
+      wvalid_r <= 1'b0;
+      arvalid_r <= 1'b0;
+    end else begin
+      awvalid_r <= s_axi_awvalid;
+      wvalid_r <= s_axi_wvalid;
+      arvalid_r <= s_axi_arvalid;
+    end
+  end
+
+  // address and data registers follow the pins until a request is taken,
+  // then hold it for the core side
+  dcb_clock_gate u_capture_gate (
+    .clk         (axi_clk),
+    .enable      (state == IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      awaddr_r <= '0;
+      araddr_r <= '0;
+      req_wdata <= '0;
+      req_wstrb <= '0;
+    end else begin
+      awaddr_r <= s_axi_awaddr;
+      araddr_r <= s_axi_araddr;
+      req_wdata <= s_axi_wdata;
+      req_wstrb <= s_axi_wstrb;
+    end
+  end
+
+  assign req_addr = req_write ? awaddr_r : araddr_r;
+
+  // Both resets close the port from the first stage of their synchronizers,
+  // so the ready outputs are low by the edge at which the logic enters reset.
+  assign accept = state == IDLE
+               && axi_early_n
+               && core_early_n
+               && core_up
+               && !core_busy
+               && ack_toggle == req_toggle
+               && !write_ready
+               && !read_ready;
+
+  // a read and a write waiting together are taken in turn
+  assign take_read = arvalid_r && !(awvalid_r && wvalid_r && read_last);
+  assign take_write = awvalid_r && wvalid_r && !take_read;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      read_ready <= 1'b0;
+      write_ready <= 1'b0;
+    end else begin
+      read_ready <= accept && take_read;
+      write_ready <= accept && take_write;
+    end
+  end
+
+  assign s_axi_arready = read_ready;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+
+  // request to the core domain and the response
+  assign slave_error = !core_up;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      state <= IDLE;
+      req_toggle <= 1'b0;
+      req_write <= 1'b0;
+      read_last <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= 2'b00;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= 2'b00;
+      s_axi_rdata <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (read_ready || write_ready) begin
+            req_toggle <= !req_toggle;
+            req_write <= write_ready;
+            read_last <= read_ready;
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (slave_error || (ack_toggle == req_toggle && !core_busy)) begin
+            state <= RESPOND;
+            if (req_write) begin
+              s_axi_bvalid <= 1'b1;
+              s_axi_bresp <= slave_error ? 2'b10 : 2'b00;
+            end else begin
+              s_axi_rvalid <= 1'b1;
+              s_axi_rresp <= slave_error ? 2'b10 : 2'b00;
+              s_axi_rdata <= slave_error ? 32'd0 : core_rdata;
+            end
+          end
+        end
+        default: begin
+          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+            s_axi_bvalid <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+module dcb_pair_weight (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [1:0]         phase,
+  input  logic               aln_valid,
+  input  logic [1:0][15:0]   aln_i,
+  input  logic [1:0][15:0]   aln_q,
+  input  logic               weight_load,
+  input  logic [1:0][15:0]   weight_next,
+  output logic [1:0][15:0]   weight,
+  output logic [1:0][15:0]   held_i,
+  output logic [1:0][15:0]   held_q,
+  output logic [32:0]        sum_i,
+  output logic [31:0]        first_q,
+  output logic [31:0]        product
+);
+
+  logic               weight_clk;
+  logic               first_clk;
+  logic               sum_clk;
+  logic [3:0][15:0]   chain;
+  logic [15:0]        factor;
+  logic signed [32:0] full_product;
+
+  // capture of the partition outputs as a chain that presents one operand
+  // per cycle, i0, i1, q0, q1, so the multiplier has no select in front
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain <= '0;
+    end else if (aln_valid) begin
+      chain <= {aln_q[1], aln_q[0], aln_i[1], aln_i[0]};
+    end else begin
+      chain <= {16'd0, chain[3:1]};
+    end
+  end
+
+  assign held_i = {chain[1], chain[0]};
+  assign held_q = {chain[3], chain[2]};
+
+  // weights in effect
+  dcb_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_load),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else begin
+      weight <= weight_next;
+    end
+  end
+
+  // the weight of the next operand, w0 loaded in phases 3 and 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor <= '0;
+    end else if (phase[0]) begin
+      factor <= weight[0];
+    end else begin
+      factor <= weight[1];
+    end
+  end
+
+  assign full_product = $signed({1'b0, factor}) * $signed(chain[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      product <= full_product[31:0];
+    end
+  end
+
+  // the first product of each pair is held for one cycle
+  dcb_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (phase[0]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= '0;
+    end else begin
+      first_q <= product;
+    end
+  end
+
+  dcb_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+    end else begin
+      sum_i <= $signed(first_q) + $signed(product);
+    end
+  end
+
+endmodule
