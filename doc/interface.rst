@@ -53,9 +53,9 @@ Branch inputs
 
 All eight ``brN_valid`` pulse in the same cycle, once every four cycles. The
 first cycle after a core reset in which any ``brN_valid`` is high starts the
-slot counter (phase 0 of slot 0). A branch whose valid is not high in phase 0,
-or is high in another phase, is out of step in that slot: its sample is taken
-as zero and its bit in ``STATUS.ERR`` is set. There is no backpressure.
+slot counter (phase 0 of slot 0). A branch whose valid is low in phase 0 of a
+slot, or was high in phase 1, 2 or 3 of the slot before, is out of step in
+that slot: its sample is taken as zero and its bit in ``STATUS.ERR`` is set. There is no backpressure.
 
 Output
 ~~~~~~
@@ -117,27 +117,27 @@ Registers
 
 All registers are in the core domain. Reset values apply after a core reset.
 
-============ ======= ====== ========== ====================================================
-address      name    access reset      fields
-============ ======= ====== ========== ====================================================
-0x000        ID      RO     0x44434201 block identifier
-0x004        CTRL    RW     0x00000208 [3:0] K, best branches kept (1 to 8);
-                                       [11:8] MARGIN, reference change margin m
-0x008        DELAY   RW     0x00000040 [9:0] D, alignment delay in samples
-0x00C        STATUS  mixed  0          [7:0] ERR, branch out of step (sticky, write 1 to clear);
-                                       [15:8] ELIG, branch eligible at the last update;
-                                       [16] NONE, all weights zero; [17] LOCK;
-                                       [20:18] REF, reference branch;
-                                       [24] CFG_ERR, rejected write (sticky, write 1 to clear)
-0x010        REFPEAK RO     0          [10:0] P, reference peak index in effect
-0x014        BISTCTL WO     0          [0] START, write 1 to start a BIST run
-0x018        BISTSTA RO     0          [0] DONE; [1] RUNNING; [2] FAIL, any fail bit set
-0x01C        BISTFAIL RO    0          [19:0] fail bit 5N + M of partition N, macro M
-0x020-0x03C  WEIGHTb RO     0          [15:0] w of branch b in effect, at 0x020 + 4b
-0x040-0x05C  QUALb   RO     0          [30:0] q of branch b used at the last update
-0x060        RECIP   RO     0          [18:0] reciprocal in effect
-0x400-0x7FC  PAIRp   mixed             partition p register a at 0x400 + 0x100 p + 4a, bits [15:0]
-============ ======= ====== ========== ====================================================
+============ ======== ====== ========== ====================================================
+address      name     access reset      fields
+============ ======== ====== ========== ====================================================
+0x000        ID       RO     0x44434201 block identifier
+0x004        CTRL     RW     0x00000208 [3:0] K, best branches kept (1 to 8);
+                                        [11:8] MARGIN, reference change margin m
+0x008        DELAY    RW     0x00000040 [9:0] D, alignment delay in samples
+0x00C        STATUS   mixed  0          [7:0] ERR, branch out of step (sticky, write 1 to clear);
+                                        [15:8] ELIG, branch eligible at the last update;
+                                        [16] NONE, all weights zero; [17] LOCK;
+                                        [20:18] REF, reference branch;
+                                        [24] CFG_ERR, rejected write (sticky, write 1 to clear)
+0x010        REFPEAK  RO     0          [10:0] P, reference peak index in effect
+0x014        BISTCTL  WO     0          [0] START, write 1 to start a BIST run
+0x018        BISTSTA  RO     0          [0] DONE; [1] RUNNING; [2] FAIL, any fail bit set
+0x01C        BISTFAIL RO     0          [19:0] fail bit 5N + M of partition N, macro M
+0x020-0x03C  WEIGHTb  RO     0          [15:0] w of branch b in effect, at 0x020 + 4b
+0x040-0x05C  QUALb    RO     0          [30:0] q of branch b used at the last update
+0x060        RECIP    RO     0          [18:0] reciprocal in effect, 0 while all weights are zero
+0x400-0x7FC  PAIRp    mixed             partition p register a at 0x400 + 0x100 p + 4a, bits [15:0]
+============ ======== ====== ========== ====================================================
 
 Macro M of a partition is 0 ``dl0_even``, 1 ``dl0_odd``, 2 ``dl1_even``,
 3 ``dl1_odd``, 4 ``hist``.

@@ -20,12 +20,12 @@ macros.
 Levels
 ------
 
-=========== ============== ========= ================= =====================
-level       module         instances cells (estimate)  macros
-=========== ============== ========= ================= =====================
-top         ``dcb``        1         12,000            four partitions
-partition   ``branch_pair`` 4        17,000 each       4 x 512x32, 1 x 256x48
-=========== ============== ========= ================= =====================
+=========== =============== ========= ================= =====================
+level       module          instances cells (estimate)  macros
+=========== =============== ========= ================= =====================
+top         ``dcb``         1         12,000            four partitions
+partition   ``branch_pair`` 4         17,000 each       4 x 512x32, 1 x 256x48
+=========== =============== ========= ================= =====================
 
 The partition is instantiated with no parameter override. Its sizes and the
 interpolator tap count ``TAPS`` are set in the package ``dcb_pkg``. ``TAPS``
@@ -96,7 +96,7 @@ two signed values of at most 32 bits is computed by this CORDIC:
 1. If y = 0 and x >= 0 the angle is 0. This keeps the reference branch's
    correlation with itself at exactly zero.
 2. Both values are shifted left by the same amount s, the largest in 0 ... 30
-   for which max(|x|, |y|) << s stays below 2^31, so that small inputs keep
+   for which ``max(|x|, |y|) << s`` stays below 2^31, so that small inputs keep
    the accuracy of large ones. The values are then sign-extended to 36 bits.
 3. z = 0. If x < 0, then x = -x, y = -y and z = 32,768.
 4. For i = 0 to 15: if y >= 0, then x, y, z become
@@ -240,7 +240,8 @@ of D, the next boundary is 576 to 1,727 slots away.
 
 At a boundary B the values below take effect for output slot B. A window's
 results are used at the first boundary B with t_end + 64 <= B, and at most
-once. A boundary with no such window changes only D and the phase offset.
+once. Where two windows are ready at one boundary, which can happen only after
+a lock or a change of D, the newer is used and the older is dropped. A boundary with no such window changes only D and the phase offset.
 D is taken at slot B - 2: a D written later waits for the following boundary.
 
 Timing loop
@@ -354,7 +355,8 @@ slot. K and
 the reference margin m are the register values at the window's last slot.
 
 * The branches of E are ranked by q, highest first; equal q ranks the lower
-  branch number first. The first min(K, |E|) are kept.
+  branch number first. The first K of them, or all of E when it has fewer,
+  are kept.
 * Maximal-ratio weights follow the branch amplitude, and q grows with its
   square, so each kept branch takes ``r = floor(sqrt(q))`` (16 bits). With e
   the bit position of the highest set bit of the largest kept r, each kept
@@ -419,6 +421,32 @@ top's paths from each partition to the adder tree have equal register counts,
 so L0 is equal for every branch by construction, and it is measured per branch
 by the testbench.
 
+The fixed latency L0 from ``brN_valid`` at the west pins to ``out_valid`` at
+the east pins is 27 cycles, against the limit of 32.
+
+=================================================== ======= ========== ============
+stage                                               cycles  running    level
+=================================================== ======= ========== ============
+input register                                      1       1          top
+partition input register                            1       2          partition
+delay line and tap cache                            4       6          partition
+interpolator                                        5       11         partition
+rotator                                             4       15         partition
+partition output register                           1       16         partition
+capture of the aligned stream                       1       17         top
+weighting, four products on one multiplier          4       21         top
+adder tree                                          2       23         top
+normalizer                                          3       26         top
+output register                                     1       27         top
+=================================================== ======= ========== ============
+
+The partition's share is 15 cycles, from ``in_slot`` in cycle s(t) to
+``aln_valid`` in cycle s(t) + 15. The reserve is 32 - 27 = 5 cycles. It can
+take pipeline registers on long top paths if the placed top needs them,
+because such a register is inserted on the path of every branch alike and L0
+stays equal for all of them. ``TAPS`` from 4 to 6 does not use the reserve,
+because the interpolator's group delay is part of D.
+
 Memory BIST
 -----------
 
@@ -437,6 +465,25 @@ next to its macros, compares read data with the expected background and keeps
 one sticky fail bit per macro. A run takes 5,120 operation cycles plus a fixed
 overhead of less than 40 cycles, against the limit of 40,000.
 
+March C- has 10 operations per address, so a pass over 512 addresses at one
+operation per cycle takes 5,120 cycles. All 20 macros run in parallel, and the
+256-word macros are disabled for the upper half without extra cycles.
+
+============================================================ ===========
+step                                                         cycles
+============================================================ ===========
+hold raised, two idle cycles, ``A_BIST_EN`` raised, one idle 5
+March C- operations, 10 x 512                                5,120
+last compare reaches ``bist_fail`` (k + 4)                   4
+``A_BIST_EN`` lowered, two idle cycles, hold released        4
+total                                                        5,133
+============================================================ ===========
+
+The entry and exit steps follow the controller's sequence, and their sum is
+bounded at 40 cycles, so a run takes at most 5,160 cycles. That is 12.9% of
+the 40,000-cycle limit, or 44.8 us at 115.2 MHz. The testbench measures the
+count as ``bist_cycles``.
+
 Scan and clock gating
 ---------------------
 
@@ -450,3 +497,476 @@ ends on a synchronizer's first stage.
 Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit behind a
 wrapper and gate register groups that load once per sample, once per symbol or
 on register writes, in every unit.
+
+Floorplan
+---------
+
+The sizes in this section are derived from the macros' LEF views and from an
+estimate of the standard-cell area. They are the starting values for the first
+synthesis. The partition core is then resized to the cell area that synthesis
+reports, and the top is rebuilt around it.
+
+Macros
+~~~~~~
+
+=================================== ================= ============== ===========
+macro                               size W x H (um)   area (um^2)    signal pins
+=================================== ================= ============== ===========
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34   79,719.90      188
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` 596.48 x 118.78   70,849.89      266
+=================================== ================= ============== ===========
+
+Every signal pin is a 0.26 um square on Metal2 at the lower edge of the macro
+in R0, and the pins are spread along the whole edge. The macros obstruct
+Metal1 to Metal4 over their full area, so only Metal5, which is horizontal,
+can carry partition signals across them. The supply pins are vertical Metal4
+stripes, 2.81 um wide at a pitch of 11.24 um. VSS runs the full height, VDD
+covers only the 38.8 um next to the pin edge, and VDDARRAY covers the macro
+from 45.5 um to its far edge. Both VDD and VDDARRAY connect to the core
+supply. The five macros of a partition cover 389,729.48 um^2.
+
+Partition core
+~~~~~~~~~~~~~~
+
+The standard-cell area is estimated from the mix below. The share of each
+class is an estimate for this datapath (multipliers, adders, pipeline
+registers, full scan). Each class is costed at the area of one representative
+cell in the slow Liberty view.
+
+======================== ======= ========================== ============
+class                    share   cell used for the area     area (um^2)
+======================== ======= ========================== ============
+scan flops               20.0%   ``sg13g2_sdfrbpq_1``       63.50
+clock gates              0.5%    ``sg13g2_slgcp_1``         30.84
+hold delay cells         3.5%    ``sg13g2_dlygate4sd3_1``   16.33
+multiplexers             6.0%    ``sg13g2_mux2_1``          18.14
+XOR and XNOR             14.0%   ``sg13g2_xor2_1``          14.52
+AOI, OAI, AND, OR        20.0%   ``sg13g2_a21oi_1``         9.07
+NAND, NOR, buffers       26.0%   ``sg13g2_nand2_1``         7.26
+inverters                10.0%   ``sg13g2_inv_1``           5.44
+======================== ======= ========================== ============
+
+The weighted average is 20.79 um^2 per cell (estimate), so 17,000 cells with
+scan occupy 353,481 um^2 (estimate). At 52% they need 679,772 um^2 of
+placeable area.
+
+The core width is set by the north row. Its macros and gaps span
+2 x 416.64 + 596.48 + 2 x 10 = 1,449.76 um. A 10 um halo and a 40 um column of
+logic east of ``u_hist`` bring the width to 1,500 um (3,125 sites of 0.48 um).
+The macros, their 10 um halos and the gaps between them block 421,701 um^2
+(389,729 um^2 of macros and 31,972 um^2 of halo and gap). The height for 52%
+is (679,772 + 421,701) / 1,500 = 734.3 um, which is rounded to 194 rows of
+3.78 um.
+
+============================================= ==================
+quantity                                      value
+============================================= ==================
+core (die and core coincide)                  1,500.00 x 733.32 um
+core area                                     1,099,980 um^2
+rows                                          194 of 3.78 um, 86 of them at full width
+blocked by macros, halos and gaps             421,701 um^2
+placeable area                                678,279 um^2
+standard-cell utilization (estimate)          52.1%
+cells over core less macros only (estimate)   49.8%
+cells and macros over core (estimate)         67.6%
+============================================= ==================
+
+The utilization is defined as the standard-cell area over the placeable area,
+and the two other ratios are given for tools that report them. The first core
+of 1,500 x 700 um would be at 56.3% with this estimate.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Coordinates are the lower-left corner of the placed macro in the partition
+core. Both rows are flush with the west edge and with their own edge of the
+core, so the pin edges face each other across a central area 350.64 um deep.
+
+================ ============ ==================== ============
+instance         orientation  lower left (um)      pin edge y
+================ ============ ==================== ============
+``u_dl0_even``   R0           0.00, 541.98         541.98
+``u_dl0_odd``    R0           426.64, 541.98       541.98
+``u_hist``       R0           853.28, 614.54       614.54
+``u_dl1_even``   MX           0.00, 0.00           191.34
+``u_dl1_odd``    MX           426.64, 0.00         191.34
+================ ============ ==================== ============
+
+Every macro has a 10 um halo on each side that faces the core, including the
+pin edge. The 10 um gaps within a row are covered by the halos of both
+neighbours and carry a hard placement blockage. Beyond each halo on the pin
+edge a 30 um band holds the macro's interface registers, read capture flops
+and hold delay cells.
+
+===================== =================================== ================
+region                extent (um)                         area (um^2)
+===================== =================================== ================
+central area          x 0 to 1,500, y 201.34 to 531.98    495,960
+south-east block      x 853.28 to 1,500, y 0 to 201.34    130,211
+below ``u_hist``      x 853.28 to 1,500, y 531.98 to      46,926
+                      604.54
+east of ``u_hist``    x 1,459.76 to 1,500, y 604.54 to    5,182
+                      733.32
+===================== =================================== ================
+
+The bands lie inside these regions: y 201.34 to 231.34 and y 501.98 to 531.98
+for x 0 to 843.28, and y 574.54 to 604.54 for x 853.28 to 1,449.76. By the
+hold padding derived below, a 512x32 macro's band holds about 89 scan flops,
+114 delay cells and 45 compare gates, which is 64% of its area (estimate).
+The 256x48 band is at 59% (estimate). The bands are placement regions and not
+fences, so a band that overflows spills into the central area.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Partition pins are on Metal3, which is horizontal, at a pitch of 0.84 um
+(every second track). That pitch is set by the west edge, where each branch's
+33 inputs must fit within its 30 um band.
+
+====== ====================================================== ===== ========== ==============
+edge   pins, in order from north to south                     count span (um)  usable (um)
+====== ====================================================== ===== ========== ==============
+west   ``in0_*`` level with the north band, ``in_slot``,      67    56.3       330.6
+       ``in1_*`` level with the south band
+east   ``reg_*`` and ``bist_*`` at the north end, then        281   236.0      733.3
+       ``aln_*``, ``ref_*`` and ``rep_*`` in the middle, then
+       ``clk``, ``rst_n``, ``test_mode``, ``scan_*`` at the
+       south end
+====== ====================================================== ===== ========== ==============
+
+The west edge is usable only between the halos of ``u_dl0_even`` and
+``u_dl1_even`` (y 201.34 to 531.98), and each group of 33 spans 27.7 um. The
+east edge is free over its full height. The east pins split into 63 at the
+north end, 208 in the middle and 10 at the south end.
+
+Top
+~~~
+
+The die is built around the four partitions, which are stacked in one column
+with the same orientation (R0). Its width is the 20 um west strip, the
+1,500 um partition and the 160 um east column, 1,680.00 um in all. Its height
+is the 40 um south strip, four partitions of 733.32 um, three 20 um channels
+and the 80 um north strip, 3,113.28 um in all. The die area is 5.230 mm^2,
+and the core coincides with the die.
+
+============== ================================ ============= ============================================ ============= ============
+region         extent (um)                      area (um^2)   contents                                     cells (est.)  fill (est.)
+============== ================================ ============= ============================================ ============= ============
+west strip     x 0 to 20, y 40 to 3,033.28      59,866        264 input registers and their buffers        550           32%
+east column    x 1,520 to 1,680, y 40 to        478,925       weighting beside each partition, adder       8,500         37%
+               3,033.28                                       tree, normalizer, ranking and weights,
+                                                              symbol tag, output register
+north strip    y 3,033.28 to 3,113.28           134,400       AXI4-Lite slave, bridge, BIST controller,    2,600         40%
+                                                              AXI reset synchronizer
+south strip    y 0 to 40                        67,200        clock entry, core reset synchronizer, scan   350           11%
+                                                              port buffers
+channels       3 of 20 x 1,500                  90,000        fill only                                    0             0%
+============== ================================ ============= ============================================ ============= ============
+
+The cell counts per region add up to the 12,000 top cells of the size
+estimate, costed at 20.79 um^2 each, except in the west strip, where the 264
+scan flops dominate. The 66 registers of one partition's inputs and their
+buffers (4,670 um^2) fill 32% of the 20 x 733 um beside it, so each group
+spreads over about 150 um on either side of its pins.
+
+================ ====================== ====================
+instance         lower left (um)        orientation
+================ ====================== ====================
+``u_pair0``      20.00, 2,299.96        R0
+``u_pair1``      20.00, 1,546.64        R0
+``u_pair2``      20.00, 793.32          R0
+``u_pair3``      20.00, 40.00           R0
+================ ====================== ====================
+
+The channels between partitions and the west strip are 20 um wide, under the
+40 um limit for plain channels. The middle of the die (y = 1,556.64) lies 10 um
+inside ``u_pair1``, and the output register and the second adder level sit
+there in the east column. The longest top signal paths are about 1,150 um from
+the middle of the east column to the data pins of ``u_pair0`` or ``u_pair3``,
+and about 2,300 um from the north strip to the north end of ``u_pair3``'s east
+edge, where the BIST and register buses enter.
+
+Top pins
+~~~~~~~~
+
+West and east pins are on Metal3 at 1.68 um (every fourth track), north and
+south pins on Metal4 at 1.92 um (every fourth track).
+
+====== ================================================== ===== ========== ==============
+edge   pins                                               count span (um)  edge (um)
+====== ================================================== ===== ========== ==============
+west   ``br0_*`` to ``br7_*``, 8 groups of 33, each level 264   8 x 55.4   3,113.28
+       with its partition's ``in0_*`` or ``in1_*`` pins
+east   ``out_i``, ``out_q``, ``out_valid``,               34    57.1       3,113.28
+       ``out_sym_start`` at y = 1,556.64
+north  ``s_axi_*`` (106), ``axi_aclk``, ``axi_aresetn``   108   207.4      1,680.00
+       within x 770 to 1,680
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,    36    69.1       1,680.00
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+====== ================================================== ===== ========== ==============
+
+Clock and timing budgets
+------------------------
+
+The figures below are looked up in the Liberty views of the PDK and are not
+measured on an implementation. SRAM tables are read at a clock transition of
+0.192 ns and a data transition of 0.0616 ns (both table points, the second
+close to the 0.06 to 0.07 ns that a delay cell drives into a macro pin), with
+10 fF on ``A_DOUT``. Standard-cell
+tables are read at 0.1 ns input transition, 0.19 ns clock transition and 3 to
+5 fF of load. The macros' fast view is characterized at -55 C and the
+standard cells' at -40 C, and the fast-corner figures pair them as they are.
+
+Budget terms
+~~~~~~~~~~~~
+
+================================================ ============ ============ ============ ==============
+term                                             setup, slow  hold, slow   hold, fast   basis
+================================================ ============ ============ ============ ==============
+clock uncertainty                                0.26 ns      0.05 ns      0.05 ns      requirement
+derate on cell delays                            5% late      5% early     5% early     requirement
+clock derate on the unshared clock path          0.15 ns      0.15 ns      0.075 ns     budget
+skew of a macro's clock pin against its flops    0.15 ns      0.15 ns      0.075 ns     budget
+skew of port registers against their mean        0.10 ns      0.10 ns      0.05 ns      budget
+skew between top and partition registers         0.15 ns      0.15 ns      0.075 ns     budget
+================================================ ============ ============ ============ ==============
+
+The clock derate term covers 5% of up to 1.5 ns of unshared clock path on each
+side of a check. Skew and clock derate scale with the clock tree's delay, which
+at the fast corner is about half the slow one (``sg13g2_buf_1`` takes 0.068 ns
+against 0.135 ns), so their fast values are halved. The uncertainty does not
+scale.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Read data is captured by ``sg13g2_sdfrbpq_1`` flops at the macro's pins with
+no logic in between.
+
+================================================================ ========= ================
+item                                                             ns        basis
+================================================================ ========= ================
+clock period                                                     8.680     requirement
+setup uncertainty                                                -0.260    requirement
+``A_CLK`` to ``A_DOUT``, 6.461 ns with 5% late derate            -6.784    slow Liberty
+setup of ``sg13g2_sdfrbpq_1`` (D at 0.08 ns, CLK at 0.19 ns)     -0.306    slow Liberty
+clock derate                                                     -0.150    budget
+remaining                                                        1.180
+required slack on functional SRAM paths                          -0.200    requirement
+wire and skew budget                                             0.980
+skew of the macro's clock pin against its capture flops          -0.150    budget
+left for the ``A_DOUT`` wire and load                            0.830
+================================================================ ========= ================
+
+The clock-to-output of the 256x48 macro is 1.11 ns shorter (5.348 ns), so the
+512x32 macro sets this budget. ``A_DOUT`` slows by 0.053 ns between 10 fF and
+34 fF, and a 60 um wire adds less than 0.01 ns, so a capture flop can sit
+anywhere in its band. The capture flops need no hold padding, because
+``A_DOUT`` changes no earlier than 1.92 ns after the clock at the fast corner.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Macro inputs have ample setup margin but long hold times. A padded input must
+satisfy::
+
+    0.95 x (t_CQ + t_pad) >= t_hold + uncertainty + skew + clock derate
+
+where t_CQ is the launching flop's clock-to-output (0.365 ns at the slow
+corner, 0.173 ns at the fast corner, ``sg13g2_sdfrbpq_1`` into 3 fF) and the
+three allowances add up to 0.35 ns at the slow corner and 0.20 ns at the fast
+corner. Wire delay is ignored. The padding uses two cells, whose delays are
+the faster of rise and fall into 3 fF:
+
+* ``sg13g2_dlygate4sd3_1`` (sd3) takes 0.597 ns at the slow corner and
+  0.279 ns at the fast corner.
+* ``sg13g2_dlygate4sd1_1`` (sd1) takes 0.233 ns and 0.108 ns.
+
+Padding needed is the derated delay that the inequality asks for. Delivered
+and margin are also derated.
+
+=========================================== ======= ======= ======= ======= ========== =============== ===============
+inputs                                      t_hold  needed  t_hold  needed  cells      delivered       margin
+                                            slow    slow    fast    fast    per net    slow / fast     slow / fast
+=========================================== ======= ======= ======= ======= ========== =============== ===============
+512x32 data, functional and BIST            0.915   0.918   0.348   0.384   2 x sd3    1.134 / 0.529   0.216 / 0.145
+address, both macros, functional and BIST   0.970   0.973   0.446   0.482   2 x sd3    1.134 / 0.529   0.161 / 0.047
+256x48 data, functional and BIST            1.086   1.089   0.411   0.447   2 x sd3    1.134 / 0.529   0.045 / 0.082
+MEN, WEN, REN, both macros, both ports      0.532   0.536   0.294   0.329   sd3 + sd1  0.788 / 0.367   0.252 / 0.038
+=========================================== ======= ======= ======= ======= ========== =============== ===============
+
+All figures are in ns. One ``sg13g2_dlygate4sd3_1`` alone would meet a control
+pin at the slow corner (0.567 ns) but not at the fast corner (0.265 ns against
+0.329 ns), so the fast corner sets the second cell on control nets. Address
+pins are the tightest at the fast corner and the 256x48 data pins at the slow
+corner.
+
+Only the nets that the wrapper drives are padded. The byte masks and
+``A_DLY`` are tied, and one background net feeds every ``A_BIST_DIN`` bit of
+a macro and is padded once, before its fanout.
+
+===================== ========================== ========================== ==========================
+macro                 padded nets                ``sg13g2_dlygate4sd3_1``   ``sg13g2_dlygate4sd1_1``
+===================== ========================== ========================== ==========================
+each 512x32           44 functional, 13 BIST     108                        6
+256x48                59 functional, 12 BIST     136                        6
+partition             299                        568                        30
+===================== ========================== ========================== ==========================
+
+The 598 delay cells take 9,711 um^2, 2.7% of the estimated cell area, and are
+counted in the 17,000 cells. A padded input still has 6.05 ns of setup margin
+at the slow corner: 8.680 less 0.260 uncertainty, 0.405 ns clock-to-output,
+1.338 ns for two delay cells (all late-derated), 0.33 ns macro setup on
+``A_MEN`` and ``A_WEN``, 0.15 ns skew and 0.15 ns clock derate. A macro clock
+that arrives early against its flops helps the read path and the input hold
+alike and costs only part of that margin, so the skew allowance above is
+needed only in the late direction.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every top port is registered next to its pin. External delays count from the
+mean clock arrival at the port registers, and all minimum port delays are
+0 ns.
+
+====================== =========== ============ ============= ===================================== ==========
+ports                  clock       external     after delay   used at the registers                 left for
+                                   delay (ns)   and 0.26 ns                                         pin wire
+====================== =========== ============ ============= ===================================== ==========
+``brN_*`` in           core_clk    3.5          4.92          0.10 skew, 0.15 derate, 0.34 setup    4.33
+``out_*`` out          core_clk    3.9          4.52          0.10 skew, 0.15 derate, 0.42 CQ       3.85
+``s_axi_*`` in         axi_clk     9.5          7.60          0.10 skew, 0.15 derate, 0.34 setup    7.01
+``s_axi_*`` out        axi_clk     9.5          7.60          0.10 skew, 0.15 derate, 0.42 CQ       6.93
+====================== =========== ============ ============= ===================================== ==========
+
+All figures in the last three columns are in ns. The clock-to-output of 0.42 ns
+is ``sg13g2_sdfrbpq_1`` at the slow corner with 5% late derate, and the setup
+of 0.34 ns is the same flop at 0.1 ns transitions. The AXI ports are timed
+against ``axi_clk`` with its 17.360 ns period.
+
+With a minimum input delay of 0 ns, an input register needs at least 0.022 ns
+from pin to D at the fast corner (its hold time of -0.078 ns, 0.05 ns
+uncertainty and 0.05 ns skew). The input buffer (``sg13g2_buf_1``, 0.065 ns
+at the fast corner) covers it, so the west strip needs no delay cells. An
+output holds for 0.114 ns after the earliest register clock at the fast
+corner (0.164 ns derated clock-to-output less 0.05 ns skew) against the
+0.05 ns hold uncertainty.
+
+Top-to-partition budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between a top register and a partition register gets 8.68 - 0.26 =
+8.42 ns. It is split into 3.00 ns for the top's side and 5.42 ns for the
+partition's side, and the uncertainty is counted once, on the partition's side.
+The partition is constrained with one set of port delays for all four
+instances.
+
+================== ============ ================ =================================
+direction          top side     partition side   partition constraint
+================== ============ ================ =================================
+top to partition   3.00 ns      5.42 ns          input delay 3.00 ns max, 0 min
+partition to top   3.00 ns      5.42 ns          output delay 3.00 ns max, 0 min
+================== ============ ================ =================================
+
+The inputs are ``in_slot``, ``in0_*``, ``in1_*``, ``ref_*``, ``reg_*`` other
+than ``reg_rdata``, ``bist_*`` other than ``bist_fail``, and ``rst_n``. The
+outputs are ``aln_*``, ``rep_*``, ``reg_rdata`` and ``bist_fail``. The test
+and scan pins are constrained in the test modes.
+
+The top's 3.00 ns covers the register's clock-to-output (0.42 ns) or setup
+(0.34 ns), 0.15 ns of skew between the levels and 0.15 ns of clock derate,
+leaving 2.28 ns of wire from a top register to a partition pin and 2.36 ns in
+the other direction. A repeated wire with ``sg13g2_buf_4`` every 0.9 mm takes
+about 0.64 ns per mm at the slow corner (estimate from the slow Liberty and the
+flow's average wire of 2.07 ohm and 0.173 fF per um), so the top's side reaches
+about 3.5 mm. The longest top paths, 2.3 mm to ``u_pair3``'s BIST and register
+pins, take about 1.5 ns (estimate). One set serves all four instances because
+it is set by the instance with the longest top wire on each bus. These are
+starting values, derived again from the placed top, and flat timing with
+extracted parasitics checks the sum.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% applies to each rail, to the drop on VDD and to
+the rise on VSS alike. The drops of the two levels add, so the limit is shared
+out between them.
+
+=========== ======= ========== ==========
+level       share   at 1.08 V  at 1.20 V
+=========== ======= ========== ==========
+partition   1.0%    10.8 mV    12.0 mV
+top         2.0%    21.6 mV    24.0 mV
+total       3.0%    32.4 mV    36.0 mV
+=========== ======= ========== ==========
+
+The partition's share covers its grid from the TopMetal1 pins down to the cell
+rails and the macros' supply pins. The top's share covers the path from the
+die edges to the partitions' TopMetal1 pins and to the top's own cells.
+
+Grid
+~~~~
+
+=========== ============= =========== ========== ================== =================================================
+level       layer         direction   width (um) pitch per net (um) role
+=========== ============= =========== ========== ================== =================================================
+partition   Metal1        horizontal  0.44       7.56               cell rails on every row boundary
+partition   Metal5        horizontal  2.2        37.8               over the macros only, crossing their Metal4
+                                                                    VDD, VDDARRAY and VSS pins
+partition   TopMetal1     vertical    2.2        75.6               partition supply pins, joined to Metal1 and Metal5
+top         Metal1        horizontal  0.44       7.56               cell rails in the top's own regions
+top         TopMetal1     vertical    2.2        75.6               in the top's own regions, joined to Metal1
+top         TopMetal2     horizontal  10.0       75.6               across the whole die, joined to every TopMetal1
+                                                                    strap, fed at the west and east die edges
+=========== ============= =========== ========== ================== =================================================
+
+Each macro must have a VDD strap on Metal5 within 38.8 um of its pin edge,
+because its VDD pins end there. The other Metal5 straps over the array reach
+the VDDARRAY pins. Over the macros Metal5 is also the only signal layer, and
+the straps take about 12% of its tracks there. TopMetal2 carries no signals,
+so its straps can be wide.
+
+Current estimate
+~~~~~~~~~~~~~~~~
+
+The logic is estimated at 50 mW per mm^2 of placeable area (estimate). That
+is about 2.5 times a count from the typical Liberty view, in which 3,400 scan
+flops at 0.026 pJ of clock energy per cycle and a switching activity of 0.2
+elsewhere give about 12 mW. The SRAM figures use the typical view's energy per
+access (estimate) in BIST, where every macro is accessed in every cycle and
+the 256x48 macro in half of them. Functional access, at about 11.6 mW per
+partition, is lower. Power is taken at the typical view and divided by the
+lower supply, which overstates the current.
+
+==================================== ========= ============ ============
+item                                 power     at 1.08 V    at 1.20 V
+==================================== ========= ============ ============
+partition logic                      33.9 mW   31.4 mA      28.3 mA
+partition SRAMs in BIST              20.5 mW   19.0 mA      17.1 mA
+partition total                      54.4 mW   50.4 mA      45.4 mA
+top logic                            23.9 mW   22.2 mA      19.9 mA
+die, four partitions and the top     241.7 mW  223.8 mA     201.4 mA
+==================================== ========= ============ ============
+
+Every figure in the table is an estimate. The partition logic is
+50 mW/mm^2 x 0.678 mm^2. The SRAMs in BIST take 4 x 39.16 pJ x 115.2 MHz for
+the 512x32 macros and 43.13 pJ x 57.6 MHz for the 256x48 macro, the mean of
+read and write energy in each case. The top logic uses the partition's power
+per um^2 of cell area (0.096 mW per 1,000 um^2) over its 249,516 um^2.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+With the current spread evenly at 46 nA/um^2 (estimate), a first-order
+calculation gives the following drops per rail.
+
+* In a partition, a Metal1 rail between two TopMetal1 straps of its net drops
+  0.08 mV. Each TopMetal1-to-Metal1 via stack (about 23 ohm, with four cuts per
+  level at 20 ohm per cut) carries 26 uA and drops 0.6 mV. The partition's
+  drop is therefore under 1 mV against 10.8 mV.
+* At the top, a TopMetal2 strap fed at both ends over L = 1,680 um drops
+  J x pitch x 0.0145 ohm x L^2 / (8 x width) = 1.8 mV against 21.6 mV. A
+  2.2 um strap would drop 8.1 mV.
+
+These are estimates. The static IR analysis of each level after placement
+replaces them.
