@@ -2,6 +2,29 @@ include = "signoff/dcb.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+partition = "build/branch_pair/results/ihp-sg13g2/branch_pair/base"
+
+[[macro]]
+name = "branch_pair"
+lef = "$partition/branch_pair.lef"
+lib = { slow = "$partition/branch_pair_slow.lib", typical = "$partition/branch_pair_typ.lib", fast = "$partition/branch_pair_fast.lib" }
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "axi_aclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/dcb_macro_pkg.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
@@ -9,3 +32,34 @@ model = ["tb/dcb_macro_pkg.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/dcb_macro_pkg.sv", "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/modes/func.sdc", "constraints/dcb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/modes/shift.sdc", "constraints/dcb.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/modes/capture.sdc", "constraints/dcb.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/modes/bist.sdc", "constraints/dcb.sdc"]
+
+# reset pins: synchronized for assertion and release in func and bist
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, each into its own synchronizer"
+
+# In test mode the synchronizers are bypassed and the tester drives the
+# resets in step with the clocks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers; the tester times the reset pins"

@@ -1,0 +1,87 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+PARTITION_RESULTS = build/branch_pair/results/ihp-sg13g2/branch_pair/base
+TOP_RESULTS = build/dcb/results/ihp-sg13g2/dcb/base
+
+branch_pair_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/branch_pair/config.mk WORK_HOME=$(CURDIR)/build/branch_pair
+dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR)/build/dcb
+
+.PHONY: ci tables function early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
+	dcb-synth dcb-place dcb-report images clean
+
+CI = build/ci
+
+# the test command: sources, bench and mutants at both levels, the partition
+# through placement, and the early sign-off run of every level
+ci: tables function place floorplan-fault early
+
+# the committed tables equal what their generator writes
+tables:
+	mkdir -p $(CI)
+	python3 scripts/gen_tables.py $(CI)/dcb_tables_pkg.sv
+	cmp $(CI)/dcb_tables_pkg.sv rtl/dcb_tables_pkg.sv
+
+function:
+	signoff run signoff/dcb.toml --only lock,design,bench,mutants --out $(CI)/dcb_function
+	signoff run signoff/branch_pair.toml --only lock,design,bench,mutants --out $(CI)/branch_pair_function
+
+# the floorplan check must fail on a placed partition held to a wrong top layer
+floorplan-fault: branch_pair-place
+	mkdir -p $(CI)
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' flow/branch_pair/config.mk > $(CI)/wrong_layer.mk
+	! LEVEL=branch_pair ODB=$(PARTITION_RESULTS)/3_place.odb CONFIG=$(CI)/wrong_layer.mk \
+		openroad -exit -no_splash scripts/check_floorplan.tcl > $(CI)/floorplan_fault.log 2>&1
+	grep -q "^FAIL" $(CI)/floorplan_fault.log
+
+early: branch_pair-abstract dcb-synth
+	signoff run signoff/branch_pair.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/branch_pair_early
+	signoff run signoff/dcb.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/dcb_early
+
+# partition through placement, with the checks that CI holds it to
+place: branch_pair-place
+
+branch_pair-synth:
+	$(branch_pair_flow) synth
+
+branch_pair-place:
+	$(branch_pair_flow) place
+	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	LEVEL=branch_pair ODB=$(PARTITION_RESULTS)/3_place.odb CONFIG=flow/branch_pair/config.mk \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+branch_pair-report:
+	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+# one timing view per session, because a session with several corners
+# writes the slow clock-to-output into the fast view. Each view gets a
+# library name of its own, so that the top can load both.
+branch_pair-abstract:
+	$(branch_pair_flow) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(branch_pair_flow) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(branch_pair_flow) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
+	sed -i '1s/^library (branch_pair)/library (branch_pair_slow)/' $(PARTITION_RESULTS)/branch_pair_slow.lib
+	sed -i '1s/^library (branch_pair)/library (branch_pair_fast)/' $(PARTITION_RESULTS)/branch_pair_fast.lib
+	sed -i '1s/^library (branch_pair)/library (branch_pair_typ)/' $(PARTITION_RESULTS)/branch_pair_typ.lib
+
+dcb-synth:
+	$(dcb_flow) synth
+
+dcb-place:
+	$(dcb_flow) place
+	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	LEVEL=dcb ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/dcb/config.mk \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+dcb-report:
+	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+# placed layouts, drawn at twice the size and reduced to keep the files small
+images:
+	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image IMAGE=$(CURDIR)/doc/images/branch_pair_placed.png
+	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image IMAGE=$(CURDIR)/doc/images/dcb_placed.png
+	magick doc/images/branch_pair_placed.png -resize 900x900 -colors 16 doc/images/branch_pair_placed.png
+	magick doc/images/dcb_placed.png -resize 900x900 -colors 16 doc/images/dcb_placed.png
+
+clean:
+	rm -rf build/branch_pair/* build/dcb/*

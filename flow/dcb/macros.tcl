@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# partitions are stacked from u_pair0 in the north to u_pair3 in the south,
+# 20 um from the west die edge, over a 40 um south strip with 20 um channels.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "branch_pair"} {
+    dict set partitions [$inst getName] $inst
+  }
+}
+set west [expr {20 * $dbu}]
+set channel [expr {20 * $dbu}]
+set y [expr {40 * $dbu}]
+foreach name [lsort -decreasing [dict keys $partitions]] {
+  set inst [dict get $partitions $name]
+  place_macro -macro_name $name -location [list [expr {$west / double($dbu)}] [expr {$y / double($dbu)}]] -orientation R0
+  set y [expr {$y + [[$inst getMaster] getHeight] + $channel}]
+}
+
+# an exclusive fence holds the cells whose names start with one of the
+# prefixes. Repair buffers join it later (join_fences.tcl).
+proc fence {name area prefixes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$area
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts "fence $name: [llength [$group getInsts]] cells"
+}
+
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+
+# the north strip holds the AXI port, register bridge, register file and BIST
+# controller, which placement by connectivity alone spread into the east column.
+set north_edge [[[dict get $partitions u_pair0] getBBox] yMax]
+set north_bottom [expr {[$core yMin] + int(ceil(($north_edge - [$core yMin]) / double($row_height))) * $row_height}]
+fence north_strip [list [$core xMin] $north_bottom [$core xMax] [$core yMax]] \
+  {u_axi_slave/ u_reg_bridge/ u_regfile/ u_bist_ctrl/ u_axi_reset_sync/}
+
+# each pair's weighting sits in the east column level with the aligned
+# outputs of its partition, 300 um of the column's height. Without a fence
+# the multipliers of u_pair3 spread into the south and west strips. The fence
+# keeps 20 um from the partition, because the placer counts a fixed block
+# that touches a fence into the fence's area and then diverges.
+foreach name [lsort [dict keys $partitions]] {
+  set box [[dict get $partitions $name] getBBox]
+  set left [expr {[$core xMin] + int(ceil(([$box xMax] + 20 * $dbu - [$core xMin]) / double([$site getWidth]))) * [$site getWidth]}]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bottom [expr {[$core yMin] + int(($middle - 150 * $dbu - [$core yMin]) / $row_height) * $row_height}]
+  set top [expr {$bottom + 80 * $row_height}]
+  set index [string index $name end]
+  fence weight_$index [list $left $bottom [$core xMax] $top] [list "g_weight\\\[$index\\\]"]
+}
