@@ -61,15 +61,14 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # reset pins
 if {$mode in {func bist}} {
-  # the reset pins are asynchronous and reach only the first stage of their
+  # The reset pins are asynchronous and reach only the first stage of their
   # synchronizer here, which sits beside the pin. Bound the wire to it and drop hold.
   set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
   set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 } else {
-  # in test mode the synchronizers are bypassed and the tester drives the
-  # resets in step with the clocks, so they are timed as inputs.
-  set_input_delay {*}$core_outside -max 3.5 [get_ports rst_n]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-  set_input_delay {*}$axi_outside -max 9.5 [get_ports axi_aresetn]
-  set_input_delay {*}$axi_outside -min 0.0 [get_ports axi_aresetn]
+  # Scan shift and capture run with both resets held inactive: a reset in a
+  # shift cycle would clear the chains, and reset faults are tested by slow
+  # patterns of their own. The flow repairs with the same static resets,
+  # since the functional bound to the synchronizer is set above.
+  set_case_analysis 1 [get_ports {rst_n axi_aresetn}]
 }
