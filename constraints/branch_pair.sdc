@@ -63,3 +63,14 @@ set_input_delay {*}$outside -min 0.0 $control_inputs
 set east_outputs [get_ports {aln_* aln0_* aln1_* rep_* reg_rdata* bist_fail* scan_out*}]
 set_output_delay {*}$outside -max $top_side $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
+
+# test controls in the flow
+if {$mode eq "flow"} {
+  # The flow repairs with scan_en and test_mode free, so that shift paths get
+  # hold repair. Both change only in shift at 40 ns or with the clocks
+  # stopped, and sign-off times their real paths in the four modes without
+  # this exception (held by case analysis, or at the shift period). Setup at
+  # the functional period would only grow buffer trees on paths that never
+  # run at that speed.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -72,3 +72,14 @@ if {$mode in {func bist}} {
   # since the functional bound to the synchronizer is set above.
   set_case_analysis 1 [get_ports {rst_n axi_aresetn}]
 }
+
+# test controls in the flow
+if {$mode eq "flow"} {
+  # The flow repairs with scan_en and test_mode free, so that shift paths get
+  # hold repair. Both change only in shift at 40 ns or with the clocks
+  # stopped, and sign-off times their real paths in the four modes without
+  # this exception (held by case analysis, or at the shift period). Setup at
+  # the functional period would only grow buffer trees on paths that never
+  # run at that speed.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

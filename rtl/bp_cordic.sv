@@ -38,52 +38,63 @@ module bp_cordic (
   endfunction
 
   // waiting jobs, phase offsets first because they have the nearer deadline
+  // the pick is registered from the next waiting set, so the start begins at flops
   logic [3:0] waiting;
+  logic [3:0] waiting_next;
   logic [3:0] request;
   logic [3:0] pick;
+  logic [3:0] pick_next;
   logic       busy;
   logic [1:0] job;
   logic [3:0] step;
-  logic [1:0] prepare;
+  logic [3:0] step_down;
+  logic       loading;
+  logic       mirroring;
+  logic       scaling;
+  logic       rotating;
   logic       start;
   logic       finish;
 
   assign request = {window_request, theta_request};
+  assign waiting_next = (waiting | request) & ~((finish ? 4'(1) << job : 4'd0));
 
   always_comb begin
-    pick = 4'd0;
-    if (waiting[0]) begin
-      pick = 4'b0001;
-    end else if (waiting[1]) begin
-      pick = 4'b0010;
-    end else if (waiting[2]) begin
-      pick = 4'b0100;
-    end else if (waiting[3]) begin
-      pick = 4'b1000;
+    pick_next = 4'd0;
+    if (waiting_next[0]) begin
+      pick_next = 4'b0001;
+    end else if (waiting_next[1]) begin
+      pick_next = 4'b0010;
+    end else if (waiting_next[2]) begin
+      pick_next = 4'b0100;
+    end else if (waiting_next[3]) begin
+      pick_next = 4'b1000;
     end
   end
-
-  // a phase-offset job preempts a window job, which is then run again
-  assign start = (pick != 4'd0) && (!busy || (job[1] && (pick[1:0] != 2'd0)));
-  assign finish = busy && !start && (prepare == 2'd0) && (step == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
+      pick <= '0;
     end else begin
-      waiting <= (waiting | request) & ~((finish ? 4'(1) << job : 4'd0));
+      waiting <= waiting_next;
+      pick <= pick_next;
     end
   end
 
+  // a phase-offset job preempts a window job, which is then run again
   logic [1:0] pick_job;
   assign pick_job = pick[0] ? 2'd0 : pick[1] ? 2'd1 : pick[2] ? 2'd2 : 2'd3;
+  assign busy = loading || mirroring || scaling || rotating;
+  assign start = (pick != 4'd0) && (!busy || (job[1] && (pick[1:0] != 2'd0)));
+  assign finish = rotating && !start && (step == 4'd15);
 
+  // operands load from the job register in the cycle after the start
   // the iterations never exceed 34 bits, so the 36-bit operands are kept in 34
   logic signed [31:0] start_x;
   logic signed [31:0] start_y;
 
   always_comb begin
-    case (pick_job)
+    case (job)
       2'd0: begin
         start_x = 32'($signed(theta_re[0]));
         start_y = 32'($signed(theta_im[0]));
@@ -108,11 +119,6 @@ module bp_cordic (
   logic        [15:0] z;
   logic               zero;
   logic        [4:0]  scale;
-  logic signed [33:0] x_shift;
-  logic signed [33:0] y_shift;
-
-  assign x_shift = x >>> step;
-  assign y_shift = y >>> step;
 
   // normalizing left shift from the larger magnitude
   logic [31:0]        x_abs;
@@ -140,49 +146,78 @@ module bp_cordic (
     end
   end
 
+  // rotations, with the y shifter, the y adder and the angle steered by copies of step and of the sign of y
+  // the copies hold inverted values (15 - step, y >= 0), so that synthesis keeps them apart
+  logic               y_positive;
+  logic signed [33:0] x_shift;
+  logic signed [33:0] y_shift;
+  logic        [33:0] x_rotated;
+  logic        [33:0] y_rotated;
+  logic signed [33:0] y_next;
+
+  assign x_shift = x >>> step;
+  assign y_shift = y >>> (4'd15 - step_down);
+  assign x_rotated = x + (y[33] ? ~y_shift : y_shift) + 34'(y[33]);
+  assign y_rotated = y + (y_positive ? ~x_shift : x_shift) + 34'(y_positive);
+
+  // data registers follow the one-hot state alone
+  // in a start cycle they may still move, and the load that follows overwrites them
+  logic signed [33:0] x_next;
+  logic        [15:0] z_next;
+
+  assign x_next = rotating ? x_rotated : loading ? 34'(start_x) : mirroring ? (x[33] ? -x : x) : scaling ? x_scaled : x;
+  assign y_next = rotating ? y_rotated : loading ? 34'(start_y) : mirroring ? (x[33] ? -y : y) : scaling ? y_scaled : y;
+  assign z_next = rotating ? (y_positive ? z + atan_step(step) : z - atan_step(step)) : mirroring ? (x[33] ? 16'h8000 : 16'h0000) : z;
+
   logic work_clk;
   dcb_clock_gate u_gate_work (.clk(clk), .enable(start || busy), .test_enable(scan_en), .gated_clk(work_clk));
 
-  // start, measure, scale and mirror, then sixteen rotations
+  // start, load, measure and mirror, scale, then sixteen rotations
+  // mirroring before the scale gives the same values as after it
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       job <= '0;
       step <= '0;
-      prepare <= '0;
+      step_down <= 4'd15;
+      loading <= 1'b0;
+      mirroring <= 1'b0;
+      scaling <= 1'b0;
+      rotating <= 1'b0;
       scale <= '0;
       x <= '0;
       y <= '0;
+      y_positive <= 1'b1;
       z <= '0;
       zero <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      job <= pick_job;
-      step <= '0;
-      prepare <= 2'd2;
-      x <= 34'(start_x);
-      y <= 34'(start_y);
-      zero <= (start_y == 32'sd0) && !start_x[31];
-    end else if (prepare == 2'd2) begin
-      scale <= lead;
-      prepare <= 2'd1;
-    end else if (prepare == 2'd1) begin
-      x <= x[33] ? -x_scaled : x_scaled;
-      y <= x[33] ? -y_scaled : y_scaled;
-      z <= x[33] ? 16'h8000 : 16'h0000;
-      prepare <= 2'd0;
-    end else if (busy) begin
-      if (!y[33]) begin
-        x <= x + y_shift;
-        y <= y - x_shift;
-        z <= z + atan_step(step);
-      end else begin
-        x <= x - y_shift;
-        y <= y + x_shift;
-        z <= z - atan_step(step);
+    end else begin
+      x <= x_next;
+      y <= y_next;
+      y_positive <= !y_next[33];
+      z <= z_next;
+      if (loading) begin
+        zero <= (start_y == 32'sd0) && !start_x[31];
       end
-      step <= step + 4'd1;
-      busy <= (step != 4'd15);
+      if (mirroring) begin
+        scale <= lead;
+      end
+      if (start) begin
+        job <= pick_job;
+        step <= '0;
+        step_down <= 4'd15;
+        loading <= 1'b1;
+        mirroring <= 1'b0;
+        scaling <= 1'b0;
+        rotating <= 1'b0;
+      end else begin
+        loading <= 1'b0;
+        mirroring <= loading;
+        scaling <= mirroring;
+        rotating <= scaling || (rotating && (step != 4'd15));
+        if (rotating) begin
+          step <= step + 4'd1;
+          step_down <= step_down - 4'd1;
+        end
+      end
     end
   end
 

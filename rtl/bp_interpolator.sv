@@ -14,7 +14,7 @@ module bp_interpolator
   input  logic [TAPS-1:0][31:0] taps1,
   input  logic [4:0]            mu1,
 
-  output logic signed [15:0] y
+  output logic signed [15:0] y_next
 );
 
   localparam int SPLIT = (TAPS + 1) / 2;
@@ -76,6 +76,7 @@ module bp_interpolator
   end
 
   // two partial sums, then rounding and saturation
+  // the result is registered in the rotator, next to the multipliers
   logic signed [30:0] partial_low;
   logic signed [30:0] partial_high;
   logic signed [30:0] low_next;
@@ -97,21 +98,23 @@ module bp_interpolator
   assign total = partial_low + partial_high;
   assign rounded = total[30:14];
 
+  always_comb begin
+    if (rounded > 17'sd32767) begin
+      y_next = 16'sd32767;
+    end else if (rounded < -17'sd32768) begin
+      y_next = -16'sd32768;
+    end else begin
+      y_next = 16'(rounded);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_low <= '0;
       partial_high <= '0;
-      y <= '0;
     end else begin
       partial_low <= low_next;
       partial_high <= high_next;
-      if (rounded > 17'sd32767) begin
-        y <= 16'sd32767;
-      end else if (rounded < -17'sd32768) begin
-        y <= -16'sd32768;
-      end else begin
-        y <= 16'(rounded);
-      end
     end
   end
 

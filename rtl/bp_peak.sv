@@ -4,8 +4,8 @@ module bp_peak
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [1:0]  cycle_phase,
   input  logic        in_slot,
+  input  logic [1:0]  phase_next,
   input  logic [10:0] slot_pos,
   input  logic        slot_win_valid,
 
@@ -41,22 +41,43 @@ module bp_peak
 
   logic [1:0][30:0] done_q;
 
-  // magnitude of the moving sum, one branch every other cycle
-  logic [31:0] mag_re;
-  logic [31:0] mag_im;
-  logic [30:0] quality;
-  logic        mag_clk;
+  // own copies of the slot phase, loaded from the slot counter's next value
+  // stage[k] is high in phase k
+  logic [1:0] phase;
+  logic [3:0] stage;
 
-  assign mag_re = cycle_phase[1] ? sum1_re : sum0_re;
-  assign mag_im = cycle_phase[1] ? sum1_im : sum0_im;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+      stage <= 4'b0001;
+    end else begin
+      phase <= phase_next;
+      stage <= 4'b0001 << phase_next;
+    end
+  end
 
-  dcb_clock_gate u_gate_mag (.clk(clk), .enable(!cycle_phase[0]), .test_enable(scan_en), .gated_clk(mag_clk));
+  // magnitude of the moving sum, |re| loaded first and |im| added one phase later,
+  // because the real part is complete one phase before the imaginary part
+  // branch 0 in phases 0 and 1, branch 1 in phases 2 and 3, each |x| as inverted bits plus the sign
+  logic [1:0][30:0] real_part;
+  logic [1:0][30:0] with_imag;
+  logic [30:0]      quality;
 
-  always_ff @(posedge mag_clk or negedge rst_n) begin
+  for (genvar b = 0; b < 2; b++) begin : g_magnitude
+    logic [31:0] mag_re;
+    logic [31:0] mag_im;
+
+    assign mag_re = (b == 0) ? sum0_re : sum1_re;
+    assign mag_im = (b == 0) ? sum0_im : sum1_im;
+    assign real_part[b] = (mag_re[30:0] ^ {31{mag_re[31]}}) + 31'(mag_re[31]);
+    assign with_imag[b] = quality + (mag_im[30:0] ^ {31{mag_im[31]}}) + 31'(mag_im[31]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quality <= '0;
     end else begin
-      quality <= 31'(mag_re[31] ? -mag_re : mag_re) + 31'(mag_im[31] ? -mag_im : mag_im);
+      quality <= ({31{stage[0]}} & real_part[0]) | ({31{stage[1]}} & with_imag[0]) | ({31{stage[2]}} & real_part[1]) | ({31{stage[3]}} & with_imag[1]);
     end
   end
 
@@ -113,7 +134,7 @@ module bp_peak
     logic [31:0] sum_re;
     logic [31:0] sum_im;
 
-    assign search = (cycle_phase == 2'(2 * b + 1));
+    assign search = (phase == 2'(2 * b + 2));
     assign better = search_first || (quality > max_q);
     assign sum_re = (b == 0) ? sum0_re : sum1_re;
     assign sum_im = (b == 0) ? sum0_im : sum1_im;

@@ -2,8 +2,8 @@ module bp_phase_corr (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
-  input  logic [1:0] cycle_phase,
   input  logic       in_slot,
+  input  logic [1:0] phase_next,
   input  logic       slot_boundary,
   input  logic       slot_restart,
 
@@ -19,38 +19,40 @@ module bp_phase_corr (
   output logic [1:0][26:0] theta_im
 );
 
-  // top bytes of each output and of the reference, aligned to one slot
-  logic signed [7:0] own0_i;
-  logic signed [7:0] own0_q;
-  logic signed [7:0] own1_i;
-  logic signed [7:0] own1_q;
-  logic signed [7:0] ref_own_i;
-  logic signed [7:0] ref_own_q;
-  logic              own0_clk;
-  logic              own1_clk;
-  logic              ref_clk;
+  // own copy of the slot phase and the accumulator index one phase ahead,
+  // both loaded from the slot counter's next value
+  logic [1:0] phase;
+  logic [1:0] acc_index;
 
-  dcb_clock_gate u_gate_own0 (.clk(clk), .enable(cycle_phase == 2'd0), .test_enable(scan_en), .gated_clk(own0_clk));
-  dcb_clock_gate u_gate_own1 (.clk(clk), .enable(cycle_phase == 2'd2), .test_enable(scan_en), .gated_clk(own1_clk));
-  dcb_clock_gate u_gate_ref (.clk(clk), .enable(cycle_phase == 2'd1), .test_enable(scan_en), .gated_clk(ref_clk));
-
-  always_ff @(posedge own0_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      own0_i <= '0;
-      own0_q <= '0;
+      phase <= 2'd0;
+      acc_index <= 2'd1;
     end else begin
-      own0_i <= aln0_top_i;
-      own0_q <= aln0_top_q;
+      phase <= phase_next;
+      acc_index <= phase_next + 2'd1;
     end
   end
 
-  always_ff @(posedge own1_clk or negedge rst_n) begin
+  // top bytes of the reference and of each output
+  // one pair holds branch 0 from phase 0 and branch 1 from phase 2
+  logic signed [7:0] own_i;
+  logic signed [7:0] own_q;
+  logic signed [7:0] ref_own_i;
+  logic signed [7:0] ref_own_q;
+  logic              own_clk;
+  logic              ref_clk;
+
+  dcb_clock_gate u_gate_own (.clk(clk), .enable(!phase[0]), .test_enable(scan_en), .gated_clk(own_clk));
+  dcb_clock_gate u_gate_ref (.clk(clk), .enable(phase == 2'd1), .test_enable(scan_en), .gated_clk(ref_clk));
+
+  always_ff @(posedge own_clk or negedge rst_n) begin
     if (!rst_n) begin
-      own1_i <= '0;
-      own1_q <= '0;
+      own_i <= '0;
+      own_q <= '0;
     end else begin
-      own1_i <= aln1_top_i;
-      own1_q <= aln1_top_q;
+      own_i <= phase[1] ? aln1_top_i : aln0_top_i;
+      own_q <= phase[1] ? aln1_top_q : aln0_top_q;
     end
   end
 
@@ -64,42 +66,30 @@ module bp_phase_corr (
     end
   end
 
-  // products: branch 0 real and imaginary in phases 2 and 3, branch 1 in 0 and 1
-  logic               second_branch;
-  logic               imag_pair;
-  logic signed [7:0]  own_i;
-  logic signed [7:0]  own_q;
+  // one term per phase: branch 0 real and imaginary in phases 2 and 3, branch 1 in 0 and 1
+  // factors are picked one phase ahead, and the imaginary term subtracts through a negated factor
   logic signed [7:0]  factor_a;
-  logic signed [7:0]  factor_b;
-  logic signed [15:0] product_a;
-  logic signed [15:0] product_b;
-
-  assign second_branch = !cycle_phase[1];
-  assign imag_pair = cycle_phase[0];
-  assign own_i = second_branch ? own1_i : own0_i;
-  assign own_q = second_branch ? own1_q : own0_q;
-  assign factor_a = imag_pair ? own_q : own_i;
-  assign factor_b = imag_pair ? own_i : own_q;
+  logic signed [8:0]  factor_b;
+  logic signed [16:0] term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_a <= '0;
-      product_b <= '0;
+      factor_a <= '0;
+      factor_b <= '0;
+      term <= '0;
     end else begin
-      product_a <= factor_a * ref_own_i;
-      product_b <= factor_b * ref_own_q;
+      factor_a <= phase[0] ? own_i : own_q;
+      factor_b <= phase[0] ? 9'(own_q) : -9'(own_i);
+      term <= 17'(factor_a * ref_own_i) + 17'(factor_b * ref_own_q);
     end
   end
 
   // sums over the boundary period, restarted by the first slot after a boundary or a restart
-  logic [4:0]         boundary_delay;
-  logic [4:0]         restart_delay;
-  logic               delay_clk;
-  logic               period_end;
-  logic               first;
-  logic signed [26:0] acc_base;
-  logic signed [26:0] acc_next;
-  logic [3:0][26:0]   acc;
+  logic [4:0] boundary_delay;
+  logic [4:0] restart_delay;
+  logic       delay_clk;
+  logic       period_end;
+  logic       first;
 
   dcb_clock_gate u_gate_delay (.clk(clk), .enable(in_slot), .test_enable(scan_en), .gated_clk(delay_clk));
 
@@ -113,26 +103,64 @@ module bp_phase_corr (
     end
   end
 
-  // accumulator k = 2 * branch + imaginary is written in phase k + 3
-  logic [1:0] acc_index;
-  assign acc_index = cycle_phase + 2'd1;
   assign period_end = acc_index[1] ? boundary_delay[4] : boundary_delay[3];
   assign first = period_end || (acc_index[1] ? restart_delay[4] : restart_delay[3]);
-  assign acc_base = first ? 27'sd0 : $signed(acc[acc_index]);
-  assign acc_next = acc_base + (acc_index[0] ? 27'(product_a) - 27'(product_b) : 27'(product_a) + 27'(product_b));
+
+  // accumulator k = 2 * branch + imaginary adds its lower 14 bits in phase k + 3
+  // and its upper 13 bits with the saved carry one phase later, before any read
+  logic [1:0]         upper_index;
+  logic               upper_first;
+  logic               upper_carry;
+  logic signed [2:0]  upper_term;
+  logic [3:0][26:0]   acc;
+  logic [13:0]        lower_base;
+  logic [12:0]        upper_base;
+  logic [13:0]        lower_next;
+  logic               lower_carry;
+  logic [12:0]        upper_next;
+
+  assign lower_base = first ? 14'd0 : acc[acc_index][13:0];
+  assign upper_base = upper_first ? 13'd0 : acc[upper_index][26:14];
+  assign {lower_carry, lower_next} = 15'(lower_base) + 15'(term[13:0]);
+  assign upper_next = upper_base + 13'(upper_term) + 13'(upper_carry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_index <= '0;
+      upper_first <= 1'b0;
+      upper_carry <= 1'b0;
+      upper_term <= '0;
+    end else begin
+      upper_index <= acc_index;
+      upper_first <= first;
+      upper_carry <= lower_carry;
+      upper_term <= term[16:14];
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_acc
-    logic               acc_clk;
-    logic signed [26:0] sum;
+    logic        lower_clk;
+    logic        upper_clk;
+    logic [13:0] lower;
+    logic [12:0] upper;
 
-    assign acc[k] = sum;
-    dcb_clock_gate u_gate_acc (.clk(clk), .enable(acc_index == 2'(k)), .test_enable(scan_en), .gated_clk(acc_clk));
+    assign acc[k] = {upper, lower};
+    dcb_clock_gate u_gate_lower (.clk(clk), .enable(acc_index == 2'(k)), .test_enable(scan_en), .gated_clk(lower_clk));
+    dcb_clock_gate u_gate_upper (.clk(clk), .enable(upper_index == 2'(k)), .test_enable(scan_en), .gated_clk(upper_clk));
 
-    always_ff @(posedge acc_clk or negedge rst_n) begin
+    always_ff @(posedge lower_clk or negedge rst_n) begin
       if (!rst_n) begin
-        sum <= '0;
+        lower <= '0;
       end else begin
-        sum <= acc_next;
+        lower <= lower_next;
+      end
+    end
+
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper <= '0;
+      end else begin
+        upper <= upper_next;
       end
     end
   end

@@ -8,7 +8,7 @@ module bp_rotator
 
   input  logic        [9:0]  rom_index0,
   input  logic        [9:0]  rom_index1,
-  input  logic signed [15:0] y,
+  input  logic signed [15:0] y_next,
   input  logic               zero0,
   input  logic               zero1,
   input  logic               running,
@@ -74,7 +74,26 @@ module bp_rotator
     end
   end
 
-  // y times cosine and sine, I products held while the Q products form
+  // interpolator output, registered here in one copy for each multiplier
+  // the sine copy is held inverted, so that synthesis keeps it as a register of its own
+  logic signed [15:0] y;
+  logic        [15:0] y_inverse;
+  logic signed [15:0] y_sine;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= '0;
+      y_inverse <= '1;
+    end else begin
+      y <= y_next;
+      y_inverse <= ~y_next;
+    end
+  end
+
+  assign y_sine = ~y_inverse;
+
+  // y times cosine and sine, I products held with the rounding constant while
+  // the Q products form
   logic signed [30:0] product_cos;
   logic signed [30:0] product_sin;
   logic signed [30:0] held_cos;
@@ -86,7 +105,7 @@ module bp_rotator
       product_sin <= '0;
     end else begin
       product_cos <= 31'(y * cosine);
-      product_sin <= 31'(y * sine);
+      product_sin <= 31'(y_sine * sine);
     end
   end
 
@@ -95,8 +114,8 @@ module bp_rotator
       held_cos <= '0;
       held_sin <= '0;
     end else begin
-      held_cos <= product_cos;
-      held_sin <= product_sin;
+      held_cos <= product_cos + 31'sd16384;
+      held_sin <= product_sin + 31'sd16384;
     end
   end
 
@@ -107,8 +126,8 @@ module bp_rotator
   logic        [15:0] out_i;
   logic        [15:0] out_q;
 
-  assign sum_i = 32'(held_cos) - 32'(product_sin) + 32'sd16384;
-  assign sum_q = 32'(held_sin) + 32'(product_cos) + 32'sd16384;
+  assign sum_i = 32'(held_cos) - 32'(product_sin);
+  assign sum_q = 32'(held_sin) + 32'(product_cos);
   assign round_i = sum_i[31:15];
   assign round_q = sum_q[31:15];
 

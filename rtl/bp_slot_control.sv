@@ -11,6 +11,7 @@ module bp_slot_control
   input  logic [9:0] ref_delay,
 
   output logic [1:0] cycle_phase,
+  output logic [1:0] phase_next,
   output logic       started,
 
   output logic [9:0]  slot_w,
@@ -41,27 +42,33 @@ module bp_slot_control
   localparam logic [2:0]  RELOAD_DONE = 3'(TAPS);
 
   // phase counter, zero in the in_slot cycle
+  // its next value also loads the local copies in the other units
+  assign phase_next = in_slot ? 2'd1 : cycle_phase + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_phase <= 2'd0;
-    end else if (in_slot) begin
-      cycle_phase <= 2'd1;
     end else begin
-      cycle_phase <= cycle_phase + 2'd1;
+      cycle_phase <= phase_next;
     end
   end
 
   // restart and functional hold
   logic [10:0] pos_next;
+  logic        restart_due;
   logic        restart_now;
   logic        run_next;
+  logic        slot_run_next;
   logic [10:0] fill_next;
 
+  // registers on the slot clock load only in in_slot cycles, so they take the restart without in_slot
   assign slot_w_next = slot_w + 10'd1;
   assign pos_next = (slot_pos == POS_LAST) ? 11'd0 : slot_pos + 11'd1;
-  assign restart_now = in_slot && !running && !bist_active && (pos_next == 11'd0);
+  assign restart_due = !running && !bist_active && (pos_next == 11'd0);
+  assign restart_now = in_slot && restart_due;
   assign run_next = restart_now || (running && !bist_active);
-  assign fill_next = restart_now ? 11'd0 : (slot_fill == FILL_MAX) ? FILL_MAX : slot_fill + 11'd1;
+  assign slot_run_next = restart_due || (running && !bist_active);
+  assign fill_next = restart_due ? 11'd0 : (slot_fill == FILL_MAX) ? FILL_MAX : slot_fill + 11'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +87,7 @@ module bp_slot_control
   logic [2:0] seen_slots;
   logic       wrapped;
 
-  assign reload_now = restart_now || slot_next_jump;
+  assign reload_now = restart_due || slot_next_jump;
 
   logic slot_clk;
   dcb_clock_gate u_gate_slot (.clk(clk), .enable(in_slot), .test_enable(scan_en), .gated_clk(slot_clk));
@@ -104,6 +111,7 @@ module bp_slot_control
       slot_delay <= 10'(DELAY_RESET);
       reload_count <= RELOAD_DONE;
       theta_count <= 5'h1f;
+      calc_use_done <= 1'b0;
     end else begin
       started <= 1'b1;
       if (seen_slots != 3'd4) begin
@@ -115,14 +123,17 @@ module bp_slot_control
       slot_w <= slot_w_next;
       slot_pos <= pos_next;
       slot_fill <= fill_next;
-      slot_run <= run_next;
-      slot_restart <= restart_now;
+      slot_run <= slot_run_next;
+      slot_restart <= restart_due;
+
+      // a window that becomes ready in the last two slots before the boundary is still in the done set
+      calc_use_done <= (pos_next == 11'(READY_SLOTS - 3)) || (pos_next == 11'(READY_SLOTS - 2));
 
       // a window is exact when it starts a full symbol after the restart and sees no hold
       if (pos_next == 11'd0) begin
-        slot_win_valid <= run_next && !restart_now && (fill_next >= 11'(SYMBOL_LEN));
+        slot_win_valid <= slot_run_next && !restart_due && (fill_next >= 11'(SYMBOL_LEN));
       end else begin
-        slot_win_valid <= slot_win_valid && run_next;
+        slot_win_valid <= slot_win_valid && slot_run_next;
       end
 
       boundary_in_two <= ref_sym;
@@ -138,7 +149,7 @@ module bp_slot_control
         reload_count <= reload_count + 3'd1;
       end
 
-      if (restart_now) begin
+      if (restart_due) begin
         theta_count <= 5'h1f;
       end else if (boundary_in_one) begin
         theta_count <= 5'd0;
@@ -162,8 +173,6 @@ module bp_slot_control
     end
   end
 
-  // a window that becomes ready in the last two slots before the boundary is still in the done set
-  assign calc_use_done = (slot_pos == 11'(READY_SLOTS - 3)) || (slot_pos == 11'(READY_SLOTS - 2));
 
   // report, ready and output strobes
   assign rep_load = (cycle_phase == 2'd3) && wrapped && (slot_pos == 11'(REPORT_SLOTS - 2));

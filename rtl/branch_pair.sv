@@ -61,6 +61,7 @@ module branch_pair
 
   // slot timing
   logic [1:0]  cycle_phase;
+  logic [1:0]  phase_next;
   logic        started;
   logic [9:0]  slot_w;
   logic [9:0]  slot_w_next;
@@ -90,6 +91,7 @@ module branch_pair
     .ref_sym          (ref_sym),
     .ref_delay        (ref_delay),
     .cycle_phase      (cycle_phase),
+    .phase_next       (phase_next),
     .started          (started),
     .slot_w           (slot_w),
     .slot_w_next      (slot_w_next),
@@ -414,7 +416,7 @@ module branch_pair
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .cycle_phase  (cycle_phase),
+    .phase_next   (phase_next),
     .sample0      (sample0),
     .sample1      (sample1),
     .far_sample0  (far_sample[0]),
@@ -464,8 +466,8 @@ module branch_pair
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .cycle_phase    (cycle_phase),
     .in_slot        (in_slot),
+    .phase_next     (phase_next),
     .slot_pos       (slot_pos),
     .slot_win_valid (slot_win_valid),
     .sum0_re        (sum0_re),
@@ -508,7 +510,7 @@ module branch_pair
     .tap_next1   (tap_next[1]),
     .taps1       (taps[1]),
     .mu1         (s2_mu[1]),
-    .y           (interpolated)
+    .y_next      (interpolated)
   );
 
   bp_rotator u_rotator (
@@ -518,7 +520,7 @@ module branch_pair
     .cycle_phase (cycle_phase),
     .rom_index0  (rom_index[0]),
     .rom_index1  (rom_index[1]),
-    .y           (interpolated),
+    .y_next      (interpolated),
     .zero0       (s3_zero[0]),
     .zero1       (s3_zero[1]),
     .running     (running),
@@ -533,8 +535,8 @@ module branch_pair
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .cycle_phase   (cycle_phase),
     .in_slot       (in_slot),
+    .phase_next    (phase_next),
     .slot_boundary (slot_boundary),
     .slot_restart  (slot_restart),
     .aln0_top_i    (aln0_i[15:8]),
