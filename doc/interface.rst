@@ -60,8 +60,9 @@ that slot: its sample is taken as zero and its bit in ``STATUS.ERR`` is set. The
 Output
 ~~~~~~
 
-From the slot counter's start, ``out_valid`` is high for one cycle in every
-slot with ``out_i`` and ``out_q``. The output sample of slot t is presented
+``out_valid`` is high for one cycle in every slot with ``out_i`` and
+``out_q``, from the output of slot 0 onwards, which is presented 27 cycles
+after the first branch valid of a core reset. The output sample of slot t is presented
 27 cycles after the cycle in which the branch samples of slot t were
 presented, and with d = 0 and mu = 0 it is made from the branch samples of
 slot t - D, so a sample crosses the block in 27 + 4D cycles. ``out_sym_start`` is high with ``out_valid`` on the first
@@ -126,7 +127,7 @@ address      name     access reset      fields
 0x008        DELAY    RW     0x00000040 [9:0] D, alignment delay in samples
 0x00C        STATUS   mixed  0          [7:0] ERR, branch out of step (sticky, write 1 to clear);
                                         [15:8] ELIG, branch eligible at the last update;
-                                        [16] NONE, all weights zero; [17] LOCK;
+                                        [16] NONE, all weights zero at the last update; [17] LOCK;
                                         [20:18] REF, reference branch;
                                         [24] CFG_ERR, rejected write (sticky, write 1 to clear)
 0x010        REFPEAK  RO     0          [10:0] P, reference peak index in effect
@@ -170,7 +171,8 @@ index name   access reset  fields
 ===== ====== ====== ====== ============================================
 0     LOOP   RW     0x0022 [2:0] kt, timing gain; [6:4] kp, phase gain
 1     PEAK   RO     0      [10:0] p of the latest ready window
-2     QUALH  RO     0      [14:0] q[30:16] of the latest ready window
+2     QUALH  RO     0      [14:0] q[30:16] of the latest ready window, also when
+                           the report is not valid (STATE[0] = 0)
 3     QUALL  RO     0      [15:0] q[15:0]
 4     ANGLE  RO     0      a of the latest ready window
 5     DELTA  RO     0      d in effect, 1/32 sample, sign-extended

@@ -402,7 +402,7 @@ slot (``ref_i``, ``ref_q``), and zero when there is no reference.
 Output
 ~~~~~~
 
-The output stream is continuous. Once the slot counter has started,
+The output stream is continuous. From the output of slot 0 on,
 ``out_valid`` is high for one cycle in every slot, with zero data where no
 branch contributes.
 

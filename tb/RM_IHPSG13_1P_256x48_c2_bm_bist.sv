@@ -72,6 +72,11 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
         $display("ERROR %m: memory enabled next to a change of A_BIST_EN to %0d", A_BIST_EN);
       end
     end
+    if (dcb_macro_pkg::quiet && A_MEN) begin
+      dcb_macro_pkg::quiet_accesses++;
+      if (dcb_macro_pkg::quiet_accesses <= 4)
+        $display("ERROR %m: functional access between a BIST start and the restart");
+    end
     bist_en_last <= A_BIST_EN;
     enabled_last <= enabled;
   end

@@ -13,6 +13,10 @@ package dcb_macro_pkg;
   int violations = 0;
   int switches = 0;
 
+  // from a BIST start to the partitions' restart no functional access is allowed
+  bit quiet = 1'b0;
+  int quiet_accesses = 0;
+
   function automatic int enrol(string path, int size);
     paths.push_back(path);
     words.push_back(size);

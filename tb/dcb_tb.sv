@@ -5,6 +5,7 @@ module dcb_tb;
   import dcb_tb_pkg::*;
 
   localparam int LATENCY = FIXED_LATENCY;
+  localparam int AXI_TIMEOUT = 400;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -250,6 +251,7 @@ module dcb_tb;
       if (counting && pending_restart == counter_slot) begin
         model.partition_restart();
         pending_restart = -1;
+        dcb_macro_pkg::quiet = 1'b0;
       end
 
       for (int b = 0; b < BRANCHES; b++) begin
@@ -393,33 +395,62 @@ module dcb_tb;
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
     bit done;
+    int waited;
     axi_tick();
     s_axi_awaddr = address;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
+    waited = 0;
     do begin
       #1;
       if (s_axi_awready != s_axi_wready)
         fail("awready and wready differ");
       done = s_axi_awready && s_axi_wready;
       axi_tick();
-    end while (!done);
+      waited++;
+    end while (!done && waited < AXI_TIMEOUT);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     forever begin
       #1;
-      if (s_axi_bvalid)
+      if (s_axi_bvalid || waited >= AXI_TIMEOUT)
         break;
       axi_tick();
+      waited++;
     end
     response = s_axi_bresp;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("write of 0x%03x not answered", address));
+      response = 2'b11;
+    end
     axi_tick();
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    axi_read_accept(address, waited);
+    forever begin
+      #1;
+      if (s_axi_rvalid || waited >= AXI_TIMEOUT)
+        break;
+      axi_tick();
+      waited++;
+    end
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("read of 0x%03x not answered", address));
+      response = 2'b11;
+    end
+    axi_tick();
+  endtask
+
+  // the AR handshake alone, which has taken place when this returns
+  task automatic axi_read_accept(input logic [11:0] address, output int waited);
     bit done;
+    waited = 0;
     axi_tick();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
@@ -427,18 +458,22 @@ module dcb_tb;
       #1;
       done = s_axi_arready;
       axi_tick();
-    end while (!done);
+      waited++;
+    end while (!done && waited < AXI_TIMEOUT);
     s_axi_arvalid = 1'b0;
-    forever begin
-      #1;
-      if (s_axi_rvalid)
-        break;
-      axi_tick();
-    end
-    data = s_axi_rdata;
-    response = s_axi_rresp;
-    axi_tick();
   endtask
+
+  // every R beat, once per axi_aclk cycle
+  logic [1:0] last_rresp = 2'b00;
+  logic [31:0] last_rdata = '0;
+  int read_beats = 0;
+
+  always @(negedge clk)
+    if (axi_aclk && s_axi_rvalid && s_axi_rready) begin
+      last_rresp = s_axi_rresp;
+      last_rdata = s_axi_rdata;
+      read_beats++;
+    end
 
   // a read and a write waiting in the same cycle, where the read goes first
   task automatic axi_race(input logic [11:0] read_address, input logic [11:0] write_address, input logic [31:0] data,
@@ -670,6 +705,8 @@ module dcb_tb;
     if (follow) begin
       model.hold();
       thaw_cycle = cycle + 64;
+      wait_cycles(10);
+      dcb_macro_pkg::quiet = 1'b1;
     end
     forever begin
       read_register(A_BISTSTA, data);
@@ -831,6 +868,38 @@ module dcb_tb;
     end
   endtask
 
+  // peak, quality and angle of every branch for the latest ready window, peak and angle of invalid ones too
+  task automatic check_reports(string what);
+    longint window;
+    int w;
+    logic [31:0] data;
+    logic [15:0] expected_value [4];
+    forever begin
+      @(negedge clk);
+      if (counting && model != null && model.t % SYMBOL_LEN > READY_SLOTS + 8 &&
+          model.t % SYMBOL_LEN < SYMBOL_LEN - 400 && model.t >= SYMBOL_LEN - 1 + READY_SLOTS)
+        break;
+    end
+    window = (model.t - (SYMBOL_LEN - 1 + READY_SLOTS)) / SYMBOL_LEN;
+    w = int'(window % 4);
+    if (model.report_window[w] != window)
+      fail($sformatf("%s: model has no report of window %0d", what, window));
+    for (int b = 0; b < BRANCHES; b++) begin
+      expected_value[0] = 16'(model.report_peak[w][b]);
+      expected_value[1] = 16'(model.report_q[w][b] >> 16);
+      expected_value[2] = 16'(model.report_q[w][b]);
+      expected_value[3] = 16'(model.report_angle[w][b]);
+      for (int index = 1; index <= 4; index++) begin
+        if ((index == 2 || index == 3) && !model.report_valid[w][b])
+          continue;
+        read_register(pair_address(b, index), data);
+        if (data[15:0] != expected_value[index - 1])
+          fail($sformatf("%s: window %0d branch %0d register %0d reads 0x%04x, expected 0x%04x", what, window, b,
+                         index, data[15:0], expected_value[index - 1]));
+      end
+    end
+  endtask
+
   // latency per branch: a spike on one branch at a time, against a spike-free copy of the model
   task automatic measure_latency(output int latency);
     longint first;
@@ -974,6 +1043,8 @@ module dcb_tb;
   task automatic run_core_reset();
     logic [31:0] data;
     logic [1:0] response;
+    int beats;
+    int waited;
     spread_branches('{0, 1, -1, 2, -2, 0, 1, -1});
     stim.transmit(60000, 500);
     bring_up();
@@ -993,9 +1064,43 @@ module dcb_tb;
     expect_register(A_CTRL, 32'hffffffff, 32'h208, "CTRL after core reset");
     expect_register(A_DELAY, 32'hffffffff, 32'h40, "DELAY after core reset");
     expect_register(pair_address(5, 0), 32'hffff, 32'h22, "LOOP after core reset");
+
+    // no window is used before the first one ends, so the status keeps its reset value
+    wait_slot(200);
+    expect_register(A_STATUS, 32'h01ffffff, 32'h0, "STATUS before the first update");
+    expect_register(A_RECIP, 32'h7ffff, 32'h0, "RECIP before the first update");
     wait_slot(3 * SYMBOL_LEN);
     if (!model.lock)
       fail("not locked after the reset");
+    check_top_registers();
+
+    // in test mode both reset pins act at once, and a read in flight ends with SLVERR
+    wait_quiet();
+    test_mode = 1'b1;
+    wait_cycles(4);
+    expect_register(A_ID, 32'hffffffff, 32'h44434201, "ID in test mode");
+    axi_tick();
+    axi_aresetn = 1'b0;
+    axi_tick();
+    if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_wready || s_axi_arready)
+      fail("AXI handshake signals high during AXI reset in test mode");
+    axi_aresetn = 1'b1;
+    expect_register(A_CTRL, 32'hffffffff, 32'h208, "CTRL after an AXI reset in test mode");
+    beats = read_beats;
+    axi_read_accept(pair_address(5, 4), waited);
+    core_reset(9);
+    repeat (8)
+      axi_tick();
+    if (read_beats != beats + 1 || last_rresp != 2'b10 || last_rdata != 0)
+      fail($sformatf("read in flight at a core reset: %0d beats, response %0d, data 0x%08x", read_beats - beats,
+                     last_rresp, last_rdata));
+    test_mode = 1'b0;
+    axi_read(A_ID, data, response);
+    if (response != 2'b00 || data != 32'h44434201)
+      fail($sformatf("first read after test mode: 0x%08x, response %0d", data, response));
+    wait_slot(3 * SYMBOL_LEN);
+    if (!model.lock)
+      fail("not locked after the reset in test mode");
     check_top_registers();
   endtask
 
@@ -1027,16 +1132,39 @@ module dcb_tb;
       fail($sformatf("first read after AXI reset: 0x%08x, response %0d", data, response));
     expect_register(A_DELAY, 32'h3ff, 32'd120, "DELAY after AXI reset");
     expect_register(pair_address(3, 0), 32'hffff, 32'h31, "LOOP after AXI reset");
-    axi_write(A_CTRL, 32'h0000_0108, 4'b0001, response);
+    axi_write(A_CTRL, 32'h0000_0f08, 4'b0001, response);
     if (response != 2'b00)
       fail("write after AXI reset not OKAY");
     cfg_k = 8;
     model.write_ctrl(8, 1);
-    expect_register(A_CTRL, 32'hffffffff, 32'h108, "CTRL after a byte write");
+    expect_register(A_CTRL, 32'hffffffff, 32'h108, "CTRL after a write of byte 0");
+
+    // byte 1 alone sets MARGIN and keeps K
+    wait_quiet();
+    axi_write(A_CTRL, 32'h0000_0305, 4'b0010, response);
+    cfg_margin = 3;
+    model.write_ctrl(8, 3);
+    expect_register(A_CTRL, 32'hffffffff, 32'h308, "CTRL after a write of byte 1");
+
+    // partition registers are 16 bits wide, so byte 0 alone is merged with the rest
+    wait_quiet();
+    axi_write(pair_address(3, 0), 32'h0000_ab52, 4'b0001, response);
+    cfg_kt[3] = 2;
+    cfg_kp[3] = 5;
+    model.write_loop(3, 2, 5);
+    expect_register(pair_address(3, 0), 32'hffff, 32'h52, "LOOP after a write of byte 0");
+    axi_write(pair_address(3, 0), 32'h0000_0031, 4'b0010, response);
+    axi_write(pair_address(3, 0), 32'h0031_0031, 4'b1100, response);
+    if (response != 2'b00)
+      fail("write of bytes 2 and 3 of a partition register not OKAY");
+    expect_register(pair_address(3, 0), 32'hffff, 32'h52, "LOOP after writes of bytes 1 to 3");
+    set_loop(3, 1, 3);
+    expect_register(pair_address(3, 0), 32'hffff, 32'h31, "LOOP restored");
 
     // a read and a write waiting together: the kind not served last goes first
     axi_race(A_CTRL, A_CTRL, 32'h106, data, read_first);
     cfg_k = 6;
+    cfg_margin = 1;
     model.write_ctrl(6, 1);
     if (read_first || data != 32'h106)
       fail($sformatf("read and write together after a read: read first %0d, read 0x%08x", read_first, data));
@@ -1052,13 +1180,18 @@ module dcb_tb;
   endtask
 
   task automatic run_carrier_phase();
-    spread_branches('{0, 0, 0, 0, 0, 0, 0, 0});
+    spread_branches('{0, -1, 0, 0, 0, 0, 0, 0});
     stim.phase_deg = '{10.0, 190.0, 60.0, 120.0, 250.0, 300.0, 90.0, 330.0};
     stim.frequency = 1.0e-4;
     stim.transmit(60000, 500);
     bring_up();
     set_all_loops(2, 1);
+    set_loop(1, 0, 1);
     start_traffic();
+
+    // branch 1 is one sample early, and its first correction comes with a new D, so d jumps by 32
+    wait_slot(2000);
+    set_delay(70);
     wait_slot(8 * SYMBOL_LEN);
     check_correlation(6 * SYMBOL_LEN, 8 * SYMBOL_LEN - 1, 0.95, "carrier_phase");
   endtask
@@ -1080,6 +1213,7 @@ module dcb_tb;
     start_traffic();
     wait_slot(4 * SYMBOL_LEN);
     check_top_registers();
+    check_reports("rank_swap");
     wait_slot(9 * SYMBOL_LEN);
     changes = model.reference_changes;
     $display("reference changes %0d", changes);
@@ -1121,6 +1255,11 @@ module dcb_tb;
 
   task automatic run_valid_slip();
     spread_branches('{0, 2, -3, 1, -1, 3, -2, 2});
+
+    // branch 1 carries weak noise alone, so that its sums stay below 64, and branch 7 has half gain
+    stim.gain[1] = 0.0;
+    stim.noise_gain[1] = 0.5;
+    stim.gain[7] = 0.5;
     stim.transmit(40000, 500);
     bring_up();
     start_traffic();
@@ -1136,6 +1275,10 @@ module dcb_tb;
     check_top_registers();
     if (model.eligible[6] || model.weight[6] != 0)
       fail("model kept branch 6");
+    for (int i = 0; i < 3; i++) begin
+      check_reports("valid_slip");
+      wait_slot(counter_slot + SYMBOL_LEN / 2);
+    end
   endtask
 
   task automatic run_delay_limits();
@@ -1233,6 +1376,8 @@ module dcb_tb;
     if (status[2])
       fail("BISTSTA.FAIL set");
     expect_register(A_BISTFAIL, 32'hfffff, 32'h0, "BISTFAIL");
+    wait_slot(restart + SYMBOL_LEN + READY_SLOTS);
+    check_reports("first window after the restart");
     wait_slot(restart + 3 * SYMBOL_LEN);
     if (!model.lock)
       fail("not locked after the restart");
@@ -1248,6 +1393,10 @@ module dcb_tb;
     bring_up();
     set_all_loops(0, 1);
     start_traffic();
+
+    // the new D takes effect at the first lock, so d jumps the whole first correction
+    wait_slot(2000);
+    set_delay(80);
     wait_slot(7 * SYMBOL_LEN);
     check_correlation(5 * SYMBOL_LEN, 7 * SYMBOL_LEN - 1, 0.95, "late_early");
   endtask
@@ -1267,6 +1416,7 @@ module dcb_tb;
     if (model.reference != 3)
       fail($sformatf("model took branch %0d as the new reference", model.reference));
     check_top_registers();
+    check_reports("ref_loss");
     wait_slot(9 * SYMBOL_LEN);
     check_correlation(8 * SYMBOL_LEN, 9 * SYMBOL_LEN - 1, 0.95, "ref_loss");
   endtask
@@ -1279,6 +1429,9 @@ module dcb_tb;
                model.reference_changes);
     if (dcb_macro_pkg::violations != 0)
       fail($sformatf("%0d SRAM idle-rule violations", dcb_macro_pkg::violations));
+    if (dcb_macro_pkg::quiet_accesses != 0)
+      fail($sformatf("%0d functional SRAM accesses between a BIST start and the restart",
+                     dcb_macro_pkg::quiet_accesses));
     if (errors == 0)
       $display("BENCH PASS");
     else

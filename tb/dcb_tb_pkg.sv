@@ -23,6 +23,7 @@ package dcb_tb_pkg;
     real swing [BRANCHES];
     real swing_period;
     real noise;
+    real noise_gain [BRANCHES];
     real frequency;
     bit [31:0] state;
 
@@ -36,6 +37,7 @@ package dcb_tb_pkg;
         phase_deg[b] = 0.0;
         lag[b] = 0;
         swing[b] = 0.0;
+        noise_gain[b] = 1.0;
       end
       swing_period = 3.0 * SYMBOL_LEN;
     endfunction
@@ -123,8 +125,8 @@ package dcb_tb_pkg;
       end
       angle = 2.0 * PI * (phase_deg[b] / 360.0 + frequency * real'(n));
       level = gain[b] * (1.0 + swing[b] * $sin(2.0 * PI * real'(n) / swing_period));
-      re = level * (si * $cos(angle) - sq * $sin(angle)) + noise * gaussian();
-      im = level * (si * $sin(angle) + sq * $cos(angle)) + noise * gaussian();
+      re = level * (si * $cos(angle) - sq * $sin(angle)) + noise * noise_gain[b] * gaussian();
+      im = level * (si * $sin(angle) + sq * $cos(angle)) + noise * noise_gain[b] * gaussian();
       xi = round_real(re);
       xq = round_real(im);
       if (xi > 32767) xi = 32767;
