@@ -26,7 +26,6 @@
     "rtl/dcb_input_strip.sv",
     "rtl/dcb_normalizer.sv",
     "rtl/dcb_output_stage.sv",
-    "rtl/dcb_pair_weight.sv",
     "rtl/dcb_rank.sv",
     "rtl/dcb_ref_select.sv",
     "rtl/dcb_reg_bridge.sv",
@@ -92,7 +91,8 @@
   "model": "model/dcb_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "branch_pair"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -125,9 +125,9 @@ V10 low      Weights proportional to q are proportional     Weights come from fl
              with amplitudes 1 and 0.5).
 V11 low      A fixed read-first rule lets a polling master  Priority alternates between reads and writes.   ``test=axi_reset``
              starve writes.
-V12 low      A core reset reaching the AXI side two         Three-flop synchronizers; the AXI side takes    ``test=core_reset``
-             synchronizer stages late let a transfer be     the core reset from the first stage.
-             accepted while the core was in reset.
+V12 low      A core reset reaching the AXI side two         Four-flop synchronizers; the AXI side takes     ``test=core_reset``
+             synchronizer stages late let a transfer be     the core reset after the second stage, two
+             accepted while the core was in reset.          cycles ahead of the core logic.
 V13 low      The latency limit read literally conflicts     L0 is defined at d = 0; d is alignment delay.   ``test=late_early``
              with d of up to 32 samples.
 V14 low      The plan lacked floorplan, pin order, power    The specification derives them.                 Floorplan check in CI
@@ -135,6 +135,6 @@ V14 low      The plan lacked floorplan, pin order, power    The specification de
 === ======== ============================================== =============================================== ==============================
 
 One point was left as it is. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the
-third ``axi_clk`` edge after ``axi_aresetn`` falls, not with the pin, because
+fourth ``axi_clk`` edge after ``axi_aresetn`` falls, not with the pin, because
 the AXI reset is synchronized for assertion too. The interconnect that drives
 the reset is in reset itself over that time.

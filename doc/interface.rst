@@ -87,16 +87,16 @@ in which the request reached the core domain.
 
 The ready outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are
 low while either reset is asserted, so no transfer is accepted while the logic
-behind the port is in reset. For the core reset they take the first stage of
+behind the port is in reset. For the core reset they take the second stage of
 its synchronizer and fall at or before the ``axi_clk`` edge at which the core
 logic enters reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
-third ``axi_clk`` edge after ``axi_aresetn`` falls until it rises again.
+fourth ``axi_clk`` edge after ``axi_aresetn`` falls until it rises again.
 
 Resets
 ~~~~~~
 
 Each reset pin is synchronized in its own domain for assertion and release, so
-it takes effect at the third rising edge of its clock after the pin changes.
+it takes effect at the fourth rising edge of its clock after the pin changes.
 
 * A core reset alone clears the datapath, the slot counter, every configuration
   and status register, the BIST controller and the partitions. Outputs are low

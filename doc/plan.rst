@@ -55,15 +55,16 @@ bist     0             0           functional periods        memory BIST
 ======== ============= =========== ========================= ====================
 
 There are two resets, ``rst_n`` for the core domain and ``axi_aresetn`` for
-the AXI protocol logic. Each reset pin is sampled by a three-flop synchronizer in
+the AXI protocol logic. Each reset pin is sampled by a four-flop synchronizer in
 its own clock domain at the top, for assertion as well as release, so every
 flop in the block sees its reset change only at a clock edge of its domain and
 all reset paths are timed. This keeps a reset edge from reaching part of a
 crossing register in one cycle and the rest in the next. Assertion and release
-therefore take effect at the third rising edge of the domain's clock after the
-pin changes. The AXI slave takes the core reset from the first stage, so that
-its ready outputs are low before the core logic enters reset, whichever
-``core_clk`` edge the reset arrives at. In ``test_mode`` the synchronizer outputs follow the reset pins
+therefore take effect at the fourth rising edge of the domain's clock after the
+pin changes. The AXI slave takes the core reset after the second stage, two
+cycles ahead of the core logic, so that its ready outputs are low before the
+core logic enters reset, whichever ``core_clk`` edge the reset arrives at. The
+first stage feeds nothing but the second, because it may still be settling. In ``test_mode`` the synchronizer outputs follow the reset pins
 directly, so that reset is controllable during scan.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and

@@ -631,20 +631,22 @@ module dcb_tb;
     wait_slot(0);
   endtask
 
-  // core reset pin low for some cycles, released so that the valid two cycles before the
-  // synchronized release is ignored and the one two cycles after it starts slot 0
+  // core reset pin low for some cycles, released so that the first valid after the
+  // synchronized release starts slot 0; in test mode the synchronizer is bypassed
   task automatic core_reset(int length);
     longint asserted;
     longint released;
+    int lag;
+    lag = test_mode ? 0 : 4;
     asserted = cycle;
     rst_n = 1'b0;
     counting = 1'b0;
     start_cycle = -1;
     model = null;
     shadow = null;
-    while (expected.size() > 0 && expected[$].cycle >= asserted + 3)
+    while (expected.size() > 0 && expected[$].cycle >= asserted + (test_mode ? 1 : lag))
       void'(expected.pop_back());
-    wait_cycles(4);
+    wait_cycles(5);
     outputs_must_be_low = 1'b1;
     last_valid_cycle = -1;
     reset_config();
@@ -653,12 +655,12 @@ module dcb_tb;
       if (s_axi_awready || s_axi_wready || s_axi_arready)
         fail("AXI ready high during core reset");
     end
-    while ((cycle - grid_origin) % 4 != 1)
+    while ((cycle - grid_origin) % 4 != (test_mode ? 1 : 0))
       @(negedge clk);
     released = cycle;
     rst_n = 1'b1;
-    start_cycle = released + 3;
-    wait_cycles(3);
+    start_cycle = released + (test_mode ? 3 : lag);
+    wait_cycles(4);
     outputs_must_be_low = 1'b0;
     $display("core reset from cycle %0d, released in cycle %0d", asserted, released);
   endtask
