@@ -66,11 +66,15 @@ set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # test controls in the flow
 if {$mode eq "flow"} {
-  # The flow repairs with scan_en and test_mode free, so that shift paths get
-  # hold repair. Both change only in shift at 40 ns or with the clocks
-  # stopped, and sign-off times their real paths in the four modes without
-  # this exception (held by case analysis, or at the shift period). Setup at
-  # the functional period would only grow buffer trees on paths that never
-  # run at that speed.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # The flow repairs with scan_en free, so that shift paths get hold repair.
+  # scan_en changes only in shift at 40 ns or with the clocks stopped, and
+  # sign-off times its real paths in the four modes without this exception
+  # (held by case analysis, or at the shift period). Setup at the functional
+  # period would only grow buffer trees on paths that never run at that speed.
+  set_false_path -setup -from [get_ports scan_en]
+
+  # test_mode only selects the reset bypass, which shift and capture time
+  # with the resets held inactive, so the flow holds it at its functional
+  # value, as the func and bist modes do.
+  set_case_analysis 0 [get_ports test_mode]
 }

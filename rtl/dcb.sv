@@ -67,12 +67,16 @@ module dcb (
   logic [7:0]         valid;
   logic               started;
   logic [1:0]         phase;
+  logic [1:0]         phase_next;
   logic               in_slot;
+  logic               slot_start;
   logic               slot_end;
   logic [10:0]        position;
-  logic [7:0]         in_step;
+  wire  [7:0]         in_step;
   logic [7:0]         miss;
   logic [7:0]         step_full;
+  wire  [3:0]         pair_in_slot;
+  wire  [3:0]         pair_rst_n;
 
   wire  [3:0]         aln_valid;
   wire  [3:0][1:0][15:0] aln_i;
@@ -86,11 +90,8 @@ module dcb (
   wire  [3:0][1:0][15:0] weight;
   wire  [3:0][1:0][15:0] held_i;
   wire  [3:0][1:0][15:0] held_q;
-  wire  [3:0][32:0]   sum_i;
-  wire  [3:0][31:0]   first_q;
-  wire  [3:0][31:0]   product;
-  logic [34:0]        acc_i;
-  logic [34:0]        acc_q;
+  wire  [3:0][32:0]   pair_sum;
+  logic [20:0]        rounded;
   logic [18:0]        recip;
   logic [15:0]        norm_i;
   logic [15:0]        norm_q;
@@ -105,11 +106,16 @@ module dcb (
   logic [18:0]        rank_recip;
   logic [2:0]         weight_index;
   logic [15:0]        weight_value;
-  logic               ref_sym;
-  logic               ref_upd;
+  logic               decide;
+  logic               decide_upd;
+  logic               decide_lock;
+  logic [10:0]        decide_peak;
   logic               ref_lock;
-  logic [10:0]        ref_peak;
-  logic [9:0]         ref_delay;
+  wire  [3:0]         pair_ref_sym;
+  wire  [3:0]         pair_ref_upd;
+  wire  [3:0]         pair_ref_lock;
+  wire  [3:0][10:0]   pair_ref_peak;
+  wire  [3:0][9:0]    pair_ref_delay;
   logic               weight_load;
   logic [7:0][15:0]   pend_weight;
   logic               recip_load;
@@ -222,7 +228,9 @@ module dcb (
     .branch_valid (valid),
     .started      (started),
     .phase        (phase),
+    .phase_next   (phase_next),
     .in_slot      (in_slot),
+    .slot_start   (slot_start),
     .slot_end     (slot_end),
     .position     (position)
   );
@@ -232,22 +240,44 @@ module dcb (
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_slot   (in_slot),
-    .started   (started),
-    .valid     (valid),
     .in_step   (in_step),
     .miss      (miss),
     .step_full (step_full)
   );
 
+  // slot start and in-step flags for each partition
+  for (genvar p = 0; p < 4; p++) begin : g_slot
+    dcb_pair_slot u_pair_slot (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .valid      (valid),
+      .pair_valid (valid[2*p+1:2*p]),
+      .slot_end   (slot_end),
+      .in_slot    (pair_in_slot[p]),
+      .in_step    (in_step[2*p+1:2*p])
+    );
+  end
+
+  // reset stage for each partition, left out of the weighting fences so that
+  // it is placed at the partition's reset pin
+  for (genvar p = 0; p < 4; p++) begin : g_reset
+    dcb_pair_reset u_pair_reset (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .test_mode  (test_mode),
+      .pair_rst_n (pair_rst_n[p])
+    );
+  end
+
   // partition 0, branches 0 and 1
   branch_pair u_pair0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[0]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[2:0]),
     .scan_out    (scan_out[2:0]),
-    .in_slot     (in_slot),
+    .in_slot     (pair_in_slot[0]),
     .in0_i       (sample_i[0]),
     .in0_q       (sample_q[0]),
     .in0_valid   (in_step[0]),
@@ -267,11 +297,11 @@ module dcb (
     .rep_peak1   (rep_peak[1]),
     .ref_i       (ref_i),
     .ref_q       (ref_q),
-    .ref_sym     (ref_sym),
-    .ref_upd     (ref_upd),
-    .ref_lock    (ref_lock),
-    .ref_peak    (ref_peak),
-    .ref_delay   (ref_delay),
+    .ref_sym     (pair_ref_sym[0]),
+    .ref_upd     (pair_ref_upd[0]),
+    .ref_lock    (pair_ref_lock[0]),
+    .ref_peak    (pair_ref_peak[0]),
+    .ref_delay   (pair_ref_delay[0]),
     .reg_sel     (reg_sel[0]),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
@@ -293,12 +323,12 @@ module dcb (
   // partition 1, branches 2 and 3
   branch_pair u_pair1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[1]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[5:3]),
     .scan_out    (scan_out[5:3]),
-    .in_slot     (in_slot),
+    .in_slot     (pair_in_slot[1]),
     .in0_i       (sample_i[2]),
     .in0_q       (sample_q[2]),
     .in0_valid   (in_step[2]),
@@ -318,11 +348,11 @@ module dcb (
     .rep_peak1   (rep_peak[3]),
     .ref_i       (ref_i),
     .ref_q       (ref_q),
-    .ref_sym     (ref_sym),
-    .ref_upd     (ref_upd),
-    .ref_lock    (ref_lock),
-    .ref_peak    (ref_peak),
-    .ref_delay   (ref_delay),
+    .ref_sym     (pair_ref_sym[1]),
+    .ref_upd     (pair_ref_upd[1]),
+    .ref_lock    (pair_ref_lock[1]),
+    .ref_peak    (pair_ref_peak[1]),
+    .ref_delay   (pair_ref_delay[1]),
     .reg_sel     (reg_sel[1]),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
@@ -344,12 +374,12 @@ module dcb (
   // partition 2, branches 4 and 5
   branch_pair u_pair2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[2]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[8:6]),
     .scan_out    (scan_out[8:6]),
-    .in_slot     (in_slot),
+    .in_slot     (pair_in_slot[2]),
     .in0_i       (sample_i[4]),
     .in0_q       (sample_q[4]),
     .in0_valid   (in_step[4]),
@@ -369,11 +399,11 @@ module dcb (
     .rep_peak1   (rep_peak[5]),
     .ref_i       (ref_i),
     .ref_q       (ref_q),
-    .ref_sym     (ref_sym),
-    .ref_upd     (ref_upd),
-    .ref_lock    (ref_lock),
-    .ref_peak    (ref_peak),
-    .ref_delay   (ref_delay),
+    .ref_sym     (pair_ref_sym[2]),
+    .ref_upd     (pair_ref_upd[2]),
+    .ref_lock    (pair_ref_lock[2]),
+    .ref_peak    (pair_ref_peak[2]),
+    .ref_delay   (pair_ref_delay[2]),
     .reg_sel     (reg_sel[2]),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
@@ -395,12 +425,12 @@ module dcb (
   // partition 3, branches 6 and 7
   branch_pair u_pair3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:9]),
     .scan_out    (scan_out[11:9]),
-    .in_slot     (in_slot),
+    .in_slot     (pair_in_slot[3]),
     .in0_i       (sample_i[6]),
     .in0_q       (sample_q[6]),
     .in0_valid   (in_step[6]),
@@ -420,11 +450,11 @@ module dcb (
     .rep_peak1   (rep_peak[7]),
     .ref_i       (ref_i),
     .ref_q       (ref_q),
-    .ref_sym     (ref_sym),
-    .ref_upd     (ref_upd),
-    .ref_lock    (ref_lock),
-    .ref_peak    (ref_peak),
-    .ref_delay   (ref_delay),
+    .ref_sym     (pair_ref_sym[3]),
+    .ref_upd     (pair_ref_upd[3]),
+    .ref_lock    (pair_ref_lock[3]),
+    .ref_peak    (pair_ref_peak[3]),
+    .ref_delay   (pair_ref_delay[3]),
     .reg_sel     (reg_sel[3]),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
@@ -446,13 +476,29 @@ module dcb (
   // the top chains are inserted by the flow
   assign scan_out[15:12] = 4'b0000;
 
-  // weighting beside each partition
+  // weighting and the decision copies beside each partition
   for (genvar p = 0; p < 4; p++) begin : g_weight
+    dcb_pair_ref u_pair_ref (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .decide    (decide),
+      .update    (decide_upd),
+      .lock      (decide_lock),
+      .peak      (decide_peak),
+      .delay     (cfg_delay),
+      .ref_sym   (pair_ref_sym[p]),
+      .ref_upd   (pair_ref_upd[p]),
+      .ref_lock  (pair_ref_lock[p]),
+      .ref_peak  (pair_ref_peak[p]),
+      .ref_delay (pair_ref_delay[p])
+    );
+
     dcb_pair_weight u_pair_weight (
       .clk         (clk),
       .rst_n       (core_rst_n),
       .scan_en     (scan_en),
-      .phase       (phase),
+      .odd_next    (phase_next[0]),
       .aln_valid   (aln_valid[p]),
       .aln_i       (aln_i[p]),
       .aln_q       (aln_q[p]),
@@ -461,9 +507,7 @@ module dcb (
       .weight      (weight[p]),
       .held_i      (held_i[p]),
       .held_q      (held_q[p]),
-      .sum_i       (sum_i[p]),
-      .first_q     (first_q[p]),
-      .product     (product[p])
+      .sum         (pair_sum[p])
     );
   end
 
@@ -472,11 +516,8 @@ module dcb (
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .phase   (phase),
-    .sum_i   (sum_i),
-    .first_q (first_q),
-    .product (product),
-    .acc_i   (acc_i),
-    .acc_q   (acc_q)
+    .sum     (pair_sum),
+    .rounded (rounded)
   );
 
   dcb_normalizer u_normalizer (
@@ -484,8 +525,7 @@ module dcb (
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .phase      (phase),
-    .acc_i      (acc_i),
-    .acc_q      (acc_q),
+    .rounded    (rounded),
     .recip_load (recip_load),
     .recip_next (pend_recip),
     .recip      (recip),
@@ -498,7 +538,7 @@ module dcb (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .phase         (phase),
-    .in_slot       (in_slot),
+    .slot_start    (slot_start),
     .position      (position),
     .tag           (tag),
     .norm_i        (norm_i),
@@ -536,7 +576,7 @@ module dcb (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .in_slot       (in_slot),
+    .slot_start    (slot_start),
     .position      (position),
     .cfg_k         (cfg_k),
     .cfg_margin    (cfg_margin),
@@ -558,9 +598,8 @@ module dcb (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .in_slot         (in_slot),
-    .slot_end        (slot_end),
-    .phase           (phase),
+    .slot_start      (slot_start),
+    .phase_next      (phase_next),
     .position        (position),
     .cfg_delay       (cfg_delay),
     .rank_done       (rank_done),
@@ -573,11 +612,11 @@ module dcb (
     .weight_index    (weight_index),
     .rep_q           (rep_q),
     .rep_peak        (rep_peak),
-    .ref_sym         (ref_sym),
-    .ref_upd         (ref_upd),
+    .decide          (decide),
+    .decide_upd      (decide_upd),
+    .decide_lock     (decide_lock),
+    .decide_peak     (decide_peak),
     .ref_lock        (ref_lock),
-    .ref_peak        (ref_peak),
-    .ref_delay       (ref_delay),
     .weight_load     (weight_load),
     .pend_weight     (pend_weight),
     .recip_load      (recip_load),

@@ -3,7 +3,7 @@ module dcb_output_stage (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [1:0]   phase,
-  input  logic         in_slot,
+  input  logic         slot_start,
   input  logic [10:0]  position,
   input  logic         tag,
   input  logic [15:0]  norm_i,
@@ -27,7 +27,7 @@ module dcb_output_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-    end else if (in_slot && position == 11'd6) begin
+    end else if (slot_start && position == 11'd6) begin
       running <= 1'b1;
     end
   end

@@ -2,7 +2,7 @@ module dcb_pair_weight (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [1:0]         phase,
+  input  logic               odd_next,
   input  logic               aln_valid,
   input  logic [1:0][15:0]   aln_i,
   input  logic [1:0][15:0]   aln_q,
@@ -11,17 +11,27 @@ module dcb_pair_weight (
   output logic [1:0][15:0]   weight,
   output logic [1:0][15:0]   held_i,
   output logic [1:0][15:0]   held_q,
-  output logic [32:0]        sum_i,
-  output logic [31:0]        first_q,
-  output logic [31:0]        product
+  output logic [32:0]        sum
 );
 
   logic               weight_clk;
   logic               first_clk;
   logic               sum_clk;
+  logic               odd;
   logic [3:0][15:0]   chain;
   logic [15:0]        factor;
   logic signed [32:0] full_product;
+  logic [31:0]        product;
+  logic [31:0]        first;
+
+  // own copy of the odd phases, so that the operand select stays local
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+    end else begin
+      odd <= odd_next;
+    end
+  end
 
   // capture of the partition outputs as a chain that presents one operand
   // per cycle, i0, i1, q0, q1, so the multiplier has no select in front
@@ -58,7 +68,7 @@ module dcb_pair_weight (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       factor <= '0;
-    end else if (phase[0]) begin
+    end else if (odd) begin
       factor <= weight[0];
     end else begin
       factor <= weight[1];
@@ -78,31 +88,33 @@ module dcb_pair_weight (
   // the first product of each pair is held for one cycle
   dcb_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (phase[0]),
+    .enable      (odd),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_q <= '0;
+      first <= '0;
     end else begin
-      first_q <= product;
+      first <= product;
     end
   end
 
+  // The pair sum of I is taken in phase 2 and that of Q in phase 0, and the
+  // adder tree reads each one cycle later, so I and Q share one register.
   dcb_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (phase == 2'd2),
+    .enable      (!odd),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_i <= '0;
+      sum <= '0;
     end else begin
-      sum_i <= $signed(first_q) + $signed(product);
+      sum <= $signed(first) + $signed(product);
     end
   end
 

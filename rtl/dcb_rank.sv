@@ -2,7 +2,7 @@ module dcb_rank (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               in_slot,
+  input  logic               slot_start,
   input  logic [10:0]        position,
   input  logic [3:0]         cfg_k,
   input  logic [3:0]         cfg_margin,
@@ -60,6 +60,8 @@ module dcb_rank (
   logic [2:0]       root_index;
   logic [2:0]       root_step;
   logic [2:0]       root_next;
+  logic [7:0]       pick;
+  logic [30:0]      picked;
   logic [31:0]      operand;
   logic [17:0]      remainder;
   logic [15:0]      root;
@@ -84,7 +86,7 @@ module dcb_rank (
   // K and MARGIN at the last slot of the window, in-step once the slot is counted
   dcb_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (in_slot && (position == 11'(SYMBOL_LEN - 1) || position == 11'd0)),
+    .enable      (slot_start && (position == 11'(SYMBOL_LEN - 1) || position == 11'd0)),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -111,29 +113,43 @@ module dcb_rank (
   // r = floor(sqrt(q)) of every branch, two root bits per cycle
   // The next quality is loaded in the cycle that finishes the previous one,
   // so the eight roots take 64 cycles and run beside the ranking.
+  // The second bit's trial is formed for both outcomes of the first from the
+  // cycle's own inputs, so that only one subtraction lies on the path. The
+  // remainder stays below 2^18, so the sums need no wider bits.
   always_comb begin
     logic [19:0] partial;
     logic [20:0] trial;
-    logic [17:0] rest;
-    logic [15:0] grown;
-    rest = remainder;
-    grown = root;
-    for (int i = 0; i < 2; i++) begin
-      partial = {rest, operand[31-2*i -: 2]};
-      trial = {1'b0, partial} - {3'b000, grown, 2'b01};
-      if (!trial[20]) begin
-        rest = trial[17:0];
-        grown = {grown[14:0], 1'b1};
-      end else begin
-        rest = partial[17:0];
-        grown = {grown[14:0], 1'b0};
-      end
+    logic [19:0] partial_taken;
+    logic [19:0] partial_kept;
+    logic [21:0] trial_taken;
+    logic [20:0] trial_kept;
+    logic        first_set;
+    partial = {remainder, operand[31:30]};
+    trial = {1'b0, partial} - {3'b000, root, 2'b01};
+    first_set = !trial[20];
+    partial_taken = {trial[17:0], operand[29:28]};
+    partial_kept = {partial[17:0], operand[29:28]};
+    trial_taken = {partial, operand[29:28]} - {2'b00, root, 4'b0100} - {3'b000, root[14:0], 3'b101};
+    trial_kept = {1'b0, partial_kept} - {3'b000, root[14:0], 3'b001};
+    if (first_set) begin
+      remainder_step = !trial_taken[21] ? trial_taken[17:0] : partial_taken[17:0];
+      root_step_value = {root[13:0], 1'b1, !trial_taken[21]};
+    end else begin
+      remainder_step = !trial_kept[20] ? trial_kept[17:0] : partial_kept[17:0];
+      root_step_value = {root[13:0], 1'b0, !trial_kept[20]};
     end
-    remainder_step = rest;
-    root_step_value = grown;
   end
 
   assign root_next = root_active ? root_index + 3'd1 : 3'd0;
+
+  // The branch after root_index is held one-hot, so that the quality of the
+  // next root comes through a plain AND-OR from the four partitions.
+  always_comb begin
+    picked = '0;
+    for (int b = 0; b < 8; b++) begin
+      picked = picked | (pick[b] ? rep_q[b] : 31'd0);
+    end
+  end
 
   dcb_clock_gate u_engine_gate (
     .clk         (clk),
@@ -146,6 +162,7 @@ module dcb_rank (
     if (!rst_n) begin
       root_active <= 1'b0;
       root_index <= '0;
+      pick <= 8'b0000_0010;
       root_step <= '0;
       operand <= '0;
       remainder <= '0;
@@ -153,8 +170,9 @@ module dcb_rank (
     end else if (report || (root_active && root_step == 3'd7 && root_index != 3'd7)) begin
       root_active <= 1'b1;
       root_index <= root_next;
+      pick <= root_active ? {pick[6:0], pick[7]} : 8'b0000_0010;
       root_step <= '0;
-      operand <= {1'b0, rep_q[root_next]};
+      operand <= {1'b0, root_active ? picked : rep_q[0]};
       remainder <= '0;
       root <= '0;
     end else if (root_active) begin
@@ -197,7 +215,8 @@ module dcb_rank (
 
   // selection of the best K, one pass of eight cycles per kept branch
   // Equal qualities keep the lower branch because only a larger q replaces.
-  assign q_rank = rep_q[index];
+  // The quality of the next index is fetched a cycle ahead, because the
+  // reports come from all four partitions.
   assign candidate = eligible[index] && !kept[index];
   assign better = candidate && (!found || q_rank > run_q);
   assign pass_found = found || better;
@@ -226,6 +245,7 @@ module dcb_rank (
       shift <= '0;
       sum <= '0;
       term <= '0;
+      q_rank <= '0;
     end else begin
       case (state)
         IDLE,
@@ -236,6 +256,7 @@ module dcb_rank (
             eligible <= rep_valid & step_at_end & nonzero;
             kept <= '0;
             index <= '0;
+            q_rank <= rep_q[0];
             pass <= '0;
             found <= 1'b0;
             best <= '0;
@@ -249,6 +270,7 @@ module dcb_rank (
         end
         RANK: begin
           index <= index + 3'd1;
+          q_rank <= rep_q[index + 3'd1];
           if (better) begin
             run_q <= q_rank;
             run_index <= index;

@@ -4,31 +4,53 @@ module dcb_slot_counter (
   input  logic [7:0]  branch_valid,
   output logic        started,
   output logic [1:0]  phase,
+  output logic [1:0]  phase_next,
   output logic        in_slot,
+  output logic        slot_start,
   output logic        slot_end,
   output logic [10:0] position
 );
 
   import dcb_pkg::*;
 
+  logic any_valid;
   logic first_valid;
 
-  assign first_valid = !started && (|branch_valid);
-  assign in_slot = first_valid || (started && phase == 2'd0);
+  assign any_valid = |branch_valid;
+  assign first_valid = !started && any_valid;
   assign slot_end = started && phase == 2'd3;
 
   // phase 0 of slot 0 is the first valid after reset
+  always_comb begin
+    if (first_valid) begin
+      phase_next = 2'd1;
+    end else if (started) begin
+      phase_next = phase + 2'd1;
+    end else begin
+      phase_next = phase;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       phase <= 2'd0;
-    end else if (first_valid) begin
-      started <= 1'b1;
-      phase <= 2'd1;
-    end else if (started) begin
-      phase <= phase + 2'd1;
+    end else begin
+      started <= started || any_valid;
+      phase <= phase_next;
     end
   end
+
+  // phase 0 of every slot but the first, which only the valid marks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= slot_end;
+    end
+  end
+
+  assign in_slot = first_valid || slot_start;
 
   // slot position in the window, valid for the whole slot
   always_ff @(posedge clk or negedge rst_n) begin

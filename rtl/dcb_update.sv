@@ -2,9 +2,8 @@ module dcb_update (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               in_slot,
-  input  logic               slot_end,
-  input  logic [1:0]         phase,
+  input  logic               slot_start,
+  input  logic [1:0]         phase_next,
   input  logic [10:0]        position,
   input  logic [9:0]         cfg_delay,
   input  logic               rank_done,
@@ -17,11 +16,11 @@ module dcb_update (
   output logic [2:0]         weight_index,
   input  logic [7:0][30:0]   rep_q,
   input  logic [7:0][10:0]   rep_peak,
-  output logic               ref_sym,
-  output logic               ref_upd,
+  output logic               decide,
+  output logic               decide_upd,
+  output logic               decide_lock,
+  output logic [10:0]        decide_peak,
   output logic               ref_lock,
-  output logic [10:0]        ref_peak,
-  output logic [9:0]         ref_delay,
   output logic               weight_load,
   output logic [7:0][15:0]   pend_weight,
   output logic               recip_load,
@@ -66,6 +65,7 @@ module dcb_update (
   logic [30:0]       q_ref;
   logic [30:0]       q_best;
   logic [31:0]       threshold;
+  logic              exceeds;
   logic [2:0]        new_ref;
   logic              new_lock;
   logic              first_lock;
@@ -85,6 +85,11 @@ module dcb_update (
   logic              first_hold;
   logic              move_hold;
 
+  logic              ref_upd;
+  logic [10:0]       ref_peak;
+  logic [9:0]        ref_delay;
+  logic [1:0]        phase;
+  logic              slot_end;
   logic              decision_clk;
   logic              step_clk;
   logic              effect_clk;
@@ -99,6 +104,18 @@ module dcb_update (
     end
     return value;
   endfunction
+
+  // own copy of the slot phase, which stays 0 until the slot counter starts,
+  // so that phase 3 alone marks the last cycle of a slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase_next;
+    end
+  end
+
+  assign slot_end = phase == 2'd3;
 
   // boundary countdown, slots to the next output boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +133,15 @@ module dcb_update (
   end
 
   // a decision runs in slots B - 4 and B - 3, the datapath switches up to B + 5
-  assign decide_start = in_slot && count == 11'd4;
+  // The start is registered from the last cycle of slot B - 5, because it
+  // loads some 70 registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_start <= 1'b0;
+    end else begin
+      decide_start <= slot_end && count == 11'd5;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +156,7 @@ module dcb_update (
   // pending window, complete by slot t_end + 60
   // A load is held back while a decision or switch-over reads the previous
   // window. The next boundary is at least 576 slots away, so it is never missed.
-  assign load_start = in_slot
+  assign load_start = slot_start
                    && ((position == 11'd57 && rank_done) || load_wait)
                    && !busy
                    && count != 11'd4
@@ -142,7 +167,7 @@ module dcb_update (
       load_wait <= 1'b0;
     end else if (load_start) begin
       load_wait <= 1'b0;
-    end else if (in_slot && position == 11'd57 && rank_done) begin
+    end else if (slot_start && position == 11'd57 && rank_done) begin
       load_wait <= 1'b1;
     end
   end
@@ -246,7 +271,7 @@ module dcb_update (
         first_lock = !ref_lock;
         move = ref_lock;
       end else begin
-        if ({1'b0, q_best} > threshold) begin
+        if (exceeds) begin
           new_ref = pend_best;
         end
         new_lock = 1'b1;
@@ -270,6 +295,7 @@ module dcb_update (
       q_ref <= '0;
       q_best <= '0;
       threshold <= '0;
+      exceeds <= 1'b0;
       peak_new <= '0;
       peak_diff <= '0;
       new_peak <= '0;
@@ -288,13 +314,16 @@ module dcb_update (
           threshold <= {1'b0, q_ref} + 32'(q_ref >> pend_margin);
         end
       end
-      if (deciding && step == 4'd3) begin
-        peak_new <= pend_peak[new_ref_hold];
+      if (deciding && step == 4'd2) begin
+        exceeds <= {1'b0, q_best} > threshold;
       end
       if (deciding && step == 4'd4) begin
-        peak_diff <= $signed({1'b0, peak_new}) - $signed({1'b0, ref_peak});
+        peak_new <= pend_peak[new_ref_hold];
       end
       if (deciding && step == 4'd5) begin
+        peak_diff <= $signed({1'b0, peak_new}) - $signed({1'b0, ref_peak});
+      end
+      if (deciding && step == 4'd6) begin
         if (first_hold) begin
           new_peak <= peak_new;
           peak_delta <= folded_diff;
@@ -315,14 +344,14 @@ module dcb_update (
     end
   end
 
-  // the choice itself is held from step 2 to the end
+  // the choice itself is held from step 3 to the end
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_ref_hold <= '0;
       new_lock_hold <= 1'b0;
       first_hold <= 1'b0;
       move_hold <= 1'b0;
-    end else if (deciding && step == 4'd2) begin
+    end else if (deciding && step == 4'd3) begin
       new_ref_hold <= new_ref;
       new_lock_hold <= new_lock;
       first_hold <= first_lock;
@@ -337,7 +366,7 @@ module dcb_update (
   // D is sampled at the edge that starts slot B - 2.
   dcb_clock_gate u_decision_gate (
     .clk         (clk),
-    .enable      (deciding && step == 4'd7),
+    .enable      (decide),
     .test_enable (scan_en),
     .gated_clk   (decision_clk)
   );
@@ -370,19 +399,18 @@ module dcb_update (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_sym <= 1'b0;
-    end else begin
-      ref_sym <= deciding && step == 4'd7;
-    end
-  end
+  // the partitions take their own copies of the decision
+  assign decide = deciding && step == 4'd7;
+  assign decide_upd = update;
+  assign decide_lock = new_lock_hold;
+  assign decide_peak = new_peak;
 
   // switch-over of the datapath for output slot B, the weights one cycle
-  // early because the multiplier takes its factor from a register
+  // early because the multiplier takes its factor from a register, and the
+  // reciprocal in phase 1 because the normalizer multiplies I in phase 2
   assign weight_load = history[3] && phase == 2'd2 && ref_upd;
   assign select_load = history[3] && phase == 2'd3;
-  assign recip_load = history[5] && phase == 2'd2 && ref_upd;
+  assign recip_load = history[5] && phase == 2'd1 && ref_upd;
   assign select_branch = current_ref;
 
   // values in effect from slot B, loaded in the last cycle of slot B - 1
@@ -437,6 +465,6 @@ module dcb_update (
     end
   end
 
-  assign tag = in_slot && status_lock && since == 8'(CP_LEN);
+  assign tag = slot_start && status_lock && since == 8'(CP_LEN);
 
 endmodule

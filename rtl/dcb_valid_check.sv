@@ -3,34 +3,19 @@ module dcb_valid_check (
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       in_slot,
-  input  logic       started,
-  input  logic [7:0] valid,
-  output logic [7:0] in_step,
+  input  logic [7:0] in_step,
   output logic [7:0] miss,
   output logic [7:0] step_full
 );
 
   import dcb_pkg::*;
 
-  logic [7:0]       stray;
   logic [7:0][10:0] step_count;
   logic             count_clk;
 
-  // a strobe in phases 1 to 3 makes the next slot out of step
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stray <= '0;
-    end else if (in_slot) begin
-      stray <= '0;
-    end else if (started) begin
-      stray <= stray | valid;
-    end
-  end
-
-  assign in_step = valid & ~stray;
   assign miss = in_slot ? ~in_step : 8'h00;
 
-  // slots since the last miss
+  // slots since the last miss, counted in the slot's first cycle only
   dcb_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (in_slot),
@@ -43,7 +28,7 @@ module dcb_valid_check (
       if (!rst_n) begin
         step_count[b] <= '0;
       end else begin
-        if (miss[b]) begin
+        if (!in_step[b]) begin
           step_count[b] <= '0;
         end else if (!step_full[b]) begin
           step_count[b] <= step_count[b] + 11'd1;
