@@ -43,6 +43,7 @@
       "rtl/dcb_input_strip.sv",
       "rtl/dcb_normalizer.sv",
       "rtl/dcb_output_stage.sv",
+      "rtl/dcb_pair_ref.sv",
       "rtl/dcb_pair_reset.sv",
       "rtl/dcb_pair_slot.sv",
       "rtl/dcb_pair_weight.sv",

@@ -68,7 +68,11 @@ first stage feeds nothing but the second, because it may still be settling. In `
 directly, so that reset is controllable during scan.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
-have no synchronizer of their own. Configuration registers belong to the core
+have no synchronizer of their own. Each partition's copy passes one more
+register beside it, so a partition enters and leaves reset one cycle after
+the top's logic. The slot counter does not start before the first branch
+valid after the reset, so the partitions see their first ``in_slot`` after
+their own reset has ended. Configuration registers belong to the core
 domain. An AXI reset alone clears only the AXI protocol state and leaves
 configuration and data flow running. A core reset clears the whole datapath
 and every configuration register.
