@@ -52,6 +52,7 @@ branch_pair-place:
 
 branch_pair-report:
 	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_repaired.tcl RUN_LOG_NAME_STEM=report_repaired
 
 # one timing view per session, because a session with several corners
 # writes the slow clock-to-output into the fast view. Each view gets a
@@ -75,6 +76,7 @@ dcb-place:
 
 dcb-report:
 	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_repaired.tcl RUN_LOG_NAME_STEM=report_repaired
 
 # placed layouts, drawn at twice the size and reduced to keep the files small
 images:

@@ -27,14 +27,13 @@ report_checks -path_delay max -fields {fanout capacitance slew}
 
 # read and write paths of the SRAMs
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
-if {[llength $macros] == 0} {
-  return
+if {[llength $macros] > 0} {
+  set read_data [get_pins -of_objects $macros -filter "direction == output"]
+  set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name !~ *CLK"]
+  puts "macro to flop"
+  report_checks -path_delay max -through $read_data -group_path_count 5 -format end
+  report_checks -path_delay max -through $read_data
+  puts "flop to macro"
+  report_checks -path_delay max -to $macro_inputs -group_path_count 5 -format end
+  report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format end
 }
-set read_data [get_pins -of_objects $macros -filter "direction == output"]
-set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name !~ *CLK"]
-puts "macro to flop"
-report_checks -path_delay max -through $read_data -group_path_count 5 -format end
-report_checks -path_delay max -through $read_data
-puts "flop to macro"
-report_checks -path_delay max -to $macro_inputs -group_path_count 5 -format end
-report_checks -path_delay min -to $macro_inputs -group_path_count 5 -format end

@@ -2,3 +2,5 @@ run,level,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,std_cell_area_um2,n
 p1,branch_pair,working tree before commit 8b6dbc5,3_place,-4.54,-680.54,-0.64,not routed,not routed,35552,498238,first placement at full size; core resized to 1500 x 877 um for 52%
 t1,dcb,working tree before commit 8b6dbc5,3_place,-14.76,-12741.16,-1.08,not routed,not routed,28966,,first top placement on the p1 abstract; reset pins timed through the test-mode bypass
 p2,branch_pair,d1e9c43,3_place,-0.05,-0.06,-0.64,not routed,not routed,37823,495899,partition after the RTL timing changes; 54.6% of rows at the start of placement
+p3,branch_pair,557b2e9,3_place,-0.05,-0.06,-0.64,not routed,not routed,37823,495899,as p2 with test_mode held in the flow; +0.04 ns WNS after the setup-repair trial
+t2,dcb,557b2e9,3_place,-3.83,-480.26,-1.26,not routed,not routed,28205,441592,top on the p2 abstract; -0.01 ns WNS after the setup-repair trial
