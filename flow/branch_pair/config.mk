@@ -35,11 +35,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
-# the first synthesis gave 472,243 um2 of standard cells with
-# scan flops, so 52% needs 908,160 um2 of rows outside the macros and their
-# halos. The core keeps its 1,500 um width and grows to 232 rows (876.96 um).
-export DIE_AREA = 0 0 1519.68 899.64
-export CORE_AREA = 9.60 11.34 1509.60 888.30
+# The synthesis of the timing-closed RTL gives 495,899 um2 of standard cells
+# with scan flops at the start of placement (run p2), so 52% needs 953,652 um2
+# of rows outside the macros and their halos. The core keeps its 1,500 um
+# width and grows to 240 rows (907.20 um); the eight rows added to the 232 of
+# the first sizing lie in the central band and are 1,500 um long.
+export DIE_AREA = 0 0 1519.68 929.88
+export CORE_AREA = 9.60 11.34 1509.60 918.54
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(flow)/scan_replace.tcl
 export IO_CONSTRAINTS = $(flow)/branch_pair/pins.tcl

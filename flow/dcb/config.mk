@@ -29,7 +29,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # floorplan
-# partitions of 1,519.68 x 899.64 um are stacked 20 um from the
+# partitions of 1,519.68 x 929.88 um are stacked 20 um from the
 # west die edge with 20 um channels, over a 40 um south strip and under a
 # 100 um north strip. The east column is 200 um wide, because its logic
 # (weighting, adder tree, normalizer, ranking and update) came to 354,000 um2
@@ -38,8 +38,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 # enough for one 16.8 um scan flop. Rows stop 10 um above and below a
 # partition, which clears the channels. The channels need no placement
 # blockage, and a blockage would be counted into the area of every fence.
-export DIE_AREA = 0 0 1740.00 3798.90
-export CORE_AREA = 0.96 3.78 1739.04 3795.12
+export DIE_AREA = 0 0 1740.00 3919.86
+export CORE_AREA = 0.96 3.78 1739.04 3916.08
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(flow)/scan_replace.tcl
 export IO_CONSTRAINTS = $(flow)/dcb/pins.tcl
