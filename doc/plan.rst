@@ -509,10 +509,11 @@ Floorplan
 The sizes below were derived before the first synthesis, from an estimate of
 17,000 cells. The first synthesis of the full partition gave 472,243 um^2 of
 standard cells with scan flops (run p1), so the implemented core keeps the
-1,500 um width and has 232 rows (876.96 um), and the top's die is
-1,740 x 3,799 um with a 200 um east column, a 100 um north strip and a 40 um
-south strip. The later RTL starts at 54.6% (run p2), and the core is sized
-again once the RTL is frozen. The derivation stands as the method.
+1,500 um width and had 232 rows (876.96 um). The timing-closed RTL started at
+54.6% of those rows (run p2), so the core grew to 240 rows (907.20 um) for
+52.0% (run p4), and the top's die is 1,740 x 3,919.86 um with a 200 um east
+column, a 100 um north strip and a 40 um south strip (run t3). The derivation
+stands as the method.
 
 The sizes in this section are derived from the macros' LEF views and from an
 estimate of the standard-cell area. They are the starting values for the first

@@ -4,3 +4,5 @@ t1,dcb,working tree before commit 8b6dbc5,3_place,-14.76,-12741.16,-1.08,not rou
 p2,branch_pair,d1e9c43,3_place,-0.05,-0.06,-0.64,not routed,not routed,37823,495899,partition after the RTL timing changes; 54.6% of rows at the start of placement
 p3,branch_pair,557b2e9,3_place,-0.05,-0.06,-0.64,not routed,not routed,37823,495899,as p2 with test_mode held in the flow; +0.04 ns WNS after the setup-repair trial
 t2,dcb,557b2e9,3_place,-3.83,-480.26,-1.26,not routed,not routed,28205,441592,top on the p2 abstract; -0.01 ns WNS after the setup-repair trial
+p4,branch_pair,91423be,3_place,-0.09,-0.19,-0.66,not routed,not routed,37828,495899,core resized to 240 rows for 52.0% at the start of placement; +0.03 ns after the setup-repair trial
+t3,dcb,91423be,3_place,-3.84,-490.09,-1.24,not routed,not routed,28244,,top on the p4 abstract, die 1740 x 3919.86 um; -0.04 ns after the setup-repair trial

@@ -22,24 +22,24 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 The design is specified, written at full size and placed at both levels. It
 is not routed and not signed off. Figures below come from the runs named in
-[runs/runs.csv](runs/runs.csv) at commit 557b2e9; the bench figures from
+[runs/runs.csv](runs/runs.csv) at commit 91423be; the bench figures from
 `signoff run --only bench` and the mutation figures from `signoff run --only
-mutants` at the same commit. Timing is at the slow corner (1.08 V, 125 C) with
-ideal clocks, scan flops, clock gates, 5% derate and 0.26 ns setup
+mutants` at commit 557b2e9, whose RTL and bench are the same. Timing is at
+the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% derate and 0.26 ns setup
 uncertainty, from placement only.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 8.680 ns at the slow corner | partition WNS -0.05 ns as placed, +0.04 ns after a setup-repair trial; top -3.83 ns as placed, -0.01 ns after the trial | p3, t2 |
+| core clock | 8.680 ns at the slow corner | partition WNS -0.09 ns as placed, +0.03 ns after a setup-repair trial; top -3.84 ns as placed, -0.04 ns after the trial | p4, t3 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
 | memory BIST | under 40,000 cycles | 5,148 cycles | bench |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +1.08 ns, flop to macro +5.73 ns (before the clock tree) | p3 |
-| partition size | 17,000 cells (estimate), `TAPS` 4 to 6 | 37,823 cells placed with `TAPS` = 4, the smallest | p3 |
-| top size | 12,000 cells (estimate) | 28,205 cells placed | t2 |
-| partition utilization | 52% at the start | 54.6% | p2 |
-| channels between partitions | at most 40 um | 20 um | t2 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 827, 827, 827, 828 | p3, t2 |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +1.09 ns, flop to macro +5.67 ns (before the clock tree) | p4 |
+| partition size | 17,000 cells (estimate), `TAPS` 4 to 6 | 37,828 cells placed with `TAPS` = 4, the smallest | p4 |
+| top size | 12,000 cells (estimate) | 28,244 cells placed | t3 |
+| partition utilization | 52% at the start | 52.0% (core 1,500 x 907.20 um, die 1,740 x 3,919.86 um) | p4, t3 |
+| channels between partitions | at most 40 um | 20 um | t3 |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 827, 827, 827, 828 | p4, t3 |
 | mutants caught | 26 of 30 and 14 of 20 | top 27 and 19; partition 24 and 17 | signoff |
 | line and branch coverage | 90% | 98.1% and 96.3% (commit ee43d83) | signoff |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
@@ -50,9 +50,8 @@ sign-off command judges it:
 
 * The partition is at about twice its estimated size, and the top at more
   than twice. `TAPS` is at its smallest. The sizes are reported as they are.
-* The partition's core was sized for an earlier RTL and starts at 54.6%
-  utilization; it is resized to 52% once the RTL is frozen, which also sets
-  the die outline (now 1,740 x 3,799 um).
+* The die outline (1,740 x 3,919.86 um) follows from 52% partition
+  utilization on today's RTL; it is measured again at RTL freeze.
 * Six mutants of the partition survive the bench (24 of 30 against 26); each
   was traced and changes no port or register, as
   [doc/verification.rst](doc/verification.rst) explains.
