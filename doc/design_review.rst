@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again after each change to the architecture.
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it, and again after each change to the
+architecture.
 Each row gives the failing case that was shown, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusarg (``test=NAME``) in the top-level testbench. A cover marked
@@ -87,7 +88,7 @@ Review of the revised plan
 --------------------------
 
 The specification that took in the second review's fixes was reviewed again
-by a reader who had only the requirements and the specification. The faults
+against the requirements alone. The faults
 below were shown with worked cases and changed the specification.
 
 === ======== ============================================== =============================================== ==============================
