@@ -203,9 +203,10 @@ moving sum is
 
 where h(t) is the word read back from the same address before it is
 overwritten, forced to zero while t - f < 128. S has 32-bit real and imaginary
-parts and S(f - 1) = 0. The history macro uses all four phases of a slot: read
-and write for branch 0 in phases 0 and 1, read and write for branch 1 in phases
-2 and 3.
+parts and S(f - 1) = 0. The history macro uses all four phases of a slot.
+Branch 1's work runs two cycles behind branch 0's, so the macro's cycles are
+a read for branch 0, a write for branch 1, a read for branch 1 and a write
+for branch 0.
 
 Peak search and report
 ~~~~~~~~~~~~~~~~~~~~~~
