@@ -98,6 +98,26 @@ output stage shows as ``out_valid`` pulses with zero data in the slots before
 slot 0's output; the specification now states that ``out_valid`` starts with
 slot 0's output, and the bench does not check that yet.
 
+Flow checks
+-----------
+
+Two checks of the project's own hold the placed databases to the plan, and
+each was seen to fail on a bad input:
+
+* ``flow/check_placed.tcl`` fails on an unconstrained endpoint, an output
+  without a delay, a constraint of the flow or of any mode that matches
+  nothing, an illegal macro and an unconnected supply. Its first run found
+  4,150 supply pins of cells added after the power grid unconnected, which a
+  ``global_connect`` after detailed placement fixed. A mode file naming a
+  port ``test_mod`` failed it with ``FAIL constraint of mode func matches
+  nothing``.
+* ``scripts/check_floorplan.tcl`` holds utilization, keep-outs, pin sides,
+  macro orientation, scan chains and routing layers to the plan. It failed on
+  a database with a wrong top routing layer and a macro in R0 where MX is
+  planned, and on a chain that changes clock without a lockup latch. CI runs
+  it on a copy of the configuration with a wrong top routing layer and needs
+  it to fail (``make floorplan-fault``).
+
 Not run yet
 -----------
 
