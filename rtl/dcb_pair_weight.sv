@@ -20,8 +20,11 @@ module dcb_pair_weight (
   logic               odd;
   logic [3:0][15:0]   chain;
   logic [15:0]        factor;
-  logic signed [32:0] full_product;
-  logic [31:0]        product;
+  logic signed [24:0] low_product;
+  logic signed [24:0] high_product;
+  logic signed [24:0] low_partial;
+  logic signed [24:0] high_partial;
+  logic signed [31:0] product;
   logic [31:0]        first;
 
   // own copy of the odd phases, so that the operand select stays local
@@ -75,15 +78,23 @@ module dcb_pair_weight (
     end
   end
 
-  assign full_product = $signed({1'b0, factor}) * $signed(chain[0]);
+  // The weight is multiplied a byte at a time and the two partial products
+  // are registered, because one 17 x 16 multiply missed setup at the slow
+  // corner. They are added in the next cycle ahead of the pair sum.
+  assign low_product = $signed({1'b0, factor[7:0]}) * $signed(chain[0]);
+  assign high_product = $signed({1'b0, factor[15:8]}) * $signed(chain[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= '0;
+      low_partial <= '0;
+      high_partial <= '0;
     end else begin
-      product <= full_product[31:0];
+      low_partial <= low_product;
+      high_partial <= high_product;
     end
   end
+
+  assign product = (32'(high_partial) <<< 8) + 32'(low_partial);
 
   // the first product of each pair is held for one cycle
   dcb_clock_gate u_first_gate (
