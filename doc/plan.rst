@@ -37,9 +37,12 @@ RTL freeze
 The RTL is frozen at commit ff77229. From it the partition was taken to GDS
 and signed off (run p7), and the top through its clock tree and global
 routing (run t6). A later change to the RTL needs a reason from a report, a
-review or a failing test. The first pass leaves one such reason: the top's
-weighting multipliers miss setup at the slow corner by 1.24 ns after the
-clock tree (run t6).
+review or a failing test. The first pass left one such reason: the top's
+weighting multipliers missed setup at the slow corner by 1.24 ns after the
+clock tree (run t6), and by 3.23 ns on a wider die (run t8). The weighting
+therefore multiplies a byte of the weight at a time since commit
+e09bbc5, with the same latency (Weighting, adder tree and normalizer).
+The partition's RTL is unchanged.
 
 The partition's die at 52% utilization is measured in run p7:
 
@@ -50,17 +53,14 @@ partition   1,519.68 x 929.88   1.4131         52.0% of the rows at the start
                                                of placement (52.8% of the
                                                placeable area with 10 um
                                                halos), run p7
-top         1,740.00 x 3,919.86 6.8206         the four partitions and the
-                                               strips of Floorplan, run t6,
-                                               not routable as it stands
+top         1,980.00 x 3,919.86 7.7613         the four partitions and the
+                                               strips of Floorplan, runs t8
+                                               to t9
 =========== =================== ============== ===============================
 
-The partition's outline is final for this RTL. The top's global routing did
-not converge on its outline (run t6: Metal2 asked for 130% of its capacity,
-mostly in the 200 um east column), so the top's east column, and with it the
-die's width, must grow before the top can be routed. With a 400 um column
-(die 1,940 x 3,919.86 um) global routing used 56% of Metal2 and its overflow
-fell from 208,930 to 22,609 (run t7).
+The partition's outline is final for this RTL. The top's first outline
+(1,740 x 3,919.86 um, run t6) did not route, and the top grew to the outline
+above, with a 60 um west strip and a 400 um east column (Floorplan).
 
 Clocks, resets and modes
 ------------------------
@@ -421,7 +421,9 @@ For output slot t, with the weights in effect at t:
 
 When all weights are zero the output is zero and the status bit ``NONE`` is
 set. A multiplier shared over the slot beside each partition forms the four
-weighted products of its pair. The four pair sums are added in two pipelined
+weighted products of its pair. It multiplies a byte of the weight at a time
+and registers both partial products, which are added in the next cycle ahead
+of the pair sum, so the weighting keeps its four cycles. The four pair sums are added in two pipelined
 levels that converge at the middle of the east column.
 
 Symbol tag and reference stream
@@ -580,6 +582,46 @@ standard cells with scan flops (run p1), so the implemented core keeps the
 52.0% (run p4), and the top's die is 1,740 x 3,919.86 um with a 200 um east
 column, a 100 um north strip and a 40 um south strip (run t3). The derivation
 stands as the method.
+
+The top's global routing did not converge on that die. Metal2 was asked for
+130% of its capacity, mostly in the 200 um east column (run t6). With a 400 um
+column the overflow fell from 208,930 to 22,609 (run t7), and what was left lay
+in three places: the weighting fences, which the multipliers filled to 41% to
+46% of 300 um of the column's height, the 20 um west strip, which the input
+registers filled to 49%, and the partitions' west edges, over which the strip's
+nets then ran. Fences of 120 rows, or a lower placement density, spread the
+multipliers and made global routing worse (runs t8 and t9a), so the fences keep
+their height. The top is therefore laid out as follows, and the partition is
+unchanged.
+
+=================== ============================== ==============================
+item                before (run t6)                now
+=================== ============================== ==============================
+die                 1,740.00 x 3,919.86 um         1,980.00 x 3,919.86 um
+                    (6.8206 mm^2)                  (7.7613 mm^2)
+west strip          20 um                          60 um
+east column         200 um                         400.32 um
+weighting fence     80 rows (302.4 um) tall,       80 rows (302.4 um) tall,
+                    centred on its partition       centred on its partition
+partitions          x = 20 um                      x = 60 um, y = 40.00,
+                                                   989.88, 1,939.76 and
+                                                   2,889.64 um from ``u_pair3``
+                                                   to ``u_pair0``
+=================== ============================== ==============================
+
+The south strip (40 um), the channels (20 um) and the north strip (100.34 um)
+keep their sizes. The west strip is not a channel between partitions, so the
+40 um limit on plain channels does not apply to it. The west pins stay level
+with the partition inputs they feed. The output pins sit at the middle of the
+east edge (y = 1,959.93 um), the AXI pins run from x = 819.84 um (above the
+east half of ``u_pair0``) towards the north-east corner, and the south pins
+start 120 um west of the partitions' east edges. The middle of the die lies in
+the gap between the weighting fences of ``u_pair2`` and ``u_pair1``. The
+longest top signal paths grow to about 1,650 um from the middle of the east
+column to the data pins of ``u_pair0`` or ``u_pair3``, and about 2,900 um
+from the north strip to the north end of ``u_pair3``'s east edge, where the
+BIST and register buses enter. The subsections below keep the first
+derivation, made for a 1,680 x 3,113.28 um die, as the method.
 
 The sizes in this section are derived from the macros' LEF views and from an
 estimate of the standard-cell area. They are the starting values for the first
@@ -1047,9 +1089,10 @@ calculation gives the following drops per rail.
   0.08 mV. Each TopMetal1-to-Metal1 via stack (about 23 ohm, with four cuts per
   level at 20 ohm per cut) carries 26 uA and drops 0.6 mV. The partition's
   drop is therefore under 1 mV against 10.8 mV.
-* At the top, a TopMetal2 strap fed at both ends over L = 1,680 um drops
-  J x pitch x 0.0145 ohm x L^2 / (8 x width) = 1.8 mV against 21.6 mV. A
-  2.2 um strap would drop 8.1 mV.
+* At the top, a TopMetal2 strap fed at both ends over L = 1,980 um drops
+  J x pitch x R x L^2 / (8 x width) = 2.5 mV against 21.6 mV with R = 0.0145
+  ohm per square, and 3.4 mV with the 0.0199 ohm that the sheet resistance
+  reaches at 125 C. A 2.2 um strap would drop 15.4 mV at 125 C.
 
 These are estimates. The static IR analysis of each level after placement
 replaces them.

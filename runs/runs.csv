@@ -13,3 +13,6 @@ p7,branch_pair,ff77229,6_final,0.13,0.00,0.04,0,0,39853,590074,routed with repea
 t5,dcb,ff77229,4_cts,,,,,,,,repeaters on wires over 600 um after the tree overfilled a weighting fence (DPL-0016); stopped (runs/t5_t6_top_routed.rst)
 t6,dcb,ff77229,5_1_grt,-1.24,-26.48,-0.48,208930,340083 at 40% of the first pass,35261,566909,global route overflowed (Metal2 130%); detailed route stopped; sign-off on the global route without wires (runs/t5_t6_top_routed.rst)
 t7,dcb,ff77229,5_1_grt,-1.20,-32.23,,22609,not routed,,,experiment: die 200 um wider (400 um east column); Metal2 56% against 130% (runs/t7_wider_east_column.rst)
+t8,dcb,ff77229,5_1_grt,-3.23,-226.08,0.05,100390,not routed,,,die 1980 x 3919.86 um with a 60 um west strip and 120-row weighting fences; multipliers spread and global routing worse (runs/t8_t9_wider_top.rst)
+t8b,dcb,ff77229,5_1_grt,-1.97,-41.16,0.05,38838,not routed,,,as t8 with the die 2080 um wide; overflow moved onto u_pair0 (runs/t8_t9_wider_top.rst)
+t9a,dcb,e09bbc5,5_1_grt,-1.42,-42.53,0.05,29670,not routed,,,split weighting multiplier; 120-row fences at density 0.45 (0.40 diverged) (runs/t8_t9_wider_top.rst)

@@ -31,17 +31,24 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # floorplan
-# partitions of 1,519.68 x 929.88 um are stacked 20 um from the
-# west die edge with 20 um channels, over a 40 um south strip and under a
-# 100 um north strip. The east column is 200 um wide, because its logic
-# (weighting, adder tree, normalizer, ranking and update) came to 354,000 um2
-# in the first synthesis. The core starts 0.96 um from the west die edge and
-# rows stop 1 um beside a partition, so the west strip rows are 18 um long,
-# enough for one 16.8 um scan flop. Rows stop 10 um above and below a
-# partition, which clears the channels. The channels need no placement
-# blockage, and a blockage would be counted into the area of every fence.
-export DIE_AREA = 0 0 1740.00 3919.86
-export CORE_AREA = 0.96 3.78 1739.04 3916.08
+# partitions of 1,519.68 x 929.88 um are stacked 60 um from the west die edge
+# (DCB_WEST_STRIP) with 20 um channels, over a 40 um south strip and under a
+# 100 um north strip. The east column is 400 um wide. The core starts 0.96 um
+# from the west die edge and rows stop 1 um beside a partition, so the west
+# strip rows are 58 um long. Rows stop 10 um above and below a partition,
+# which clears the channels. The channels need no placement blockage, and a
+# blockage would be counted into the area of every fence.
+# On a 200 um east column and a 20 um west strip, global routing asked Metal2
+# for 130% of its capacity (run t6). A 400 um column took that to 56% and the
+# overflow from 208,930 to 22,609 (run t7). Much of what was left lay in the
+# west strip, filled to 49% by the input registers, whose nets then ran over
+# the partitions' west edge, so the strip is 60 um wide. Weighting fences of
+# 120 rows, or a lower placement density, spread the multipliers and made
+# global routing worse (runs t8 and t9a), so each fence keeps 80 rows (302 um).
+export DIE_AREA = 0 0 1980.00 3919.86
+export CORE_AREA = 0.96 3.78 1979.04 3916.08
+export DCB_WEST_STRIP = 60
+export DCB_WEIGHT_ROWS = 80
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(flow)/scan_replace.tcl
 export IO_CONSTRAINTS = $(flow)/dcb/pins.tcl
@@ -98,8 +105,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # since each incremental route of the congested design ran for many minutes
 # on one thread; sign-off reports what is left. This floorplan is for the
 # first pass only.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1

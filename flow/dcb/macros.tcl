@@ -3,14 +3,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # partitions are stacked from u_pair0 in the north to u_pair3 in the south,
-# 20 um from the west die edge, over a 40 um south strip with 20 um channels.
+# DCB_WEST_STRIP um from the west die edge, over a 40 um south strip with
+# 20 um channels.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "branch_pair"} {
     dict set partitions [$inst getName] $inst
   }
 }
-set west [expr {20 * $dbu}]
+set west [expr {round($::env(DCB_WEST_STRIP) * $dbu)}]
 set channel [expr {20 * $dbu}]
 set y [expr {40 * $dbu}]
 foreach name [lsort -decreasing [dict keys $partitions]] {
@@ -50,7 +51,7 @@ fence north_strip [list [$core xMin] $north_bottom [$core xMax] [$core yMax]] \
   {u_axi_slave/ u_reg_bridge/ u_regfile/ u_bist_ctrl/ u_axi_reset_sync/}
 
 # each pair's weighting sits in the east column level with the aligned
-# outputs of its partition, 300 um of the column's height. Without a fence
+# outputs of its partition, DCB_WEIGHT_ROWS rows of the column's height. Without a fence
 # the multipliers of u_pair3 spread into the south and west strips. The fence
 # keeps 20 um from the partition, because the placer counts a fixed block
 # that touches a fence into the fence's area and then diverges.
@@ -58,8 +59,9 @@ foreach name [lsort [dict keys $partitions]] {
   set box [[dict get $partitions $name] getBBox]
   set left [expr {[$core xMin] + int(ceil(([$box xMax] + 20 * $dbu - [$core xMin]) / double([$site getWidth]))) * [$site getWidth]}]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-  set bottom [expr {[$core yMin] + int(($middle - 150 * $dbu - [$core yMin]) / $row_height) * $row_height}]
-  set top [expr {$bottom + 80 * $row_height}]
+  set rows $::env(DCB_WEIGHT_ROWS)
+  set bottom [expr {[$core yMin] + int(($middle - $rows * $row_height / 2 - [$core yMin]) / $row_height) * $row_height}]
+  set top [expr {$bottom + $rows * $row_height}]
   set index [string index $name end]
   fence weight_$index [list $left $bottom [$core xMax] $top] [list "g_weight\\\[$index\\\]"]
 }

@@ -57,9 +57,10 @@ foreach name $stream {
 
 # north edge, AXI above the east column and the east half of u_pair0
 set axi [ports axi_aclk axi_aresetn s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]
-set east_half [expr {20 + [$master getWidth] / 2.0 / $dbu}]
+set west_strip $::env(DCB_WEST_STRIP)
+set east_half [expr {$west_strip + [$master getWidth] / 2.0 / $dbu}]
 place_row $axi $east_half $die_height [expr {floor(($die_width - 20 - $east_half) / [llength $axi] / 0.48) * 0.48}]
 
 # south edge, clock, reset and test beside the partitions' east edges
 set test [ports clk rst_n test_mode scan_en scan_in* scan_out*]
-place_row $test [expr {20 + [$master getWidth] / double($dbu) - 120}] 0 4.80
+place_row $test [expr {$west_strip + [$master getWidth] / double($dbu) - 120}] 0 4.80

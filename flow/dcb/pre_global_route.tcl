@@ -2,7 +2,7 @@
 source $::env(DCB_FLOW)/dcb/pre_cts.tcl
 source $::env(DCB_FLOW)/dcb/partition_antennas.tcl
 
-# Routing capacity of the top. Its wires run mostly upright in the 200 um
+# Routing capacity of the top. Its wires run mostly upright in the 400 um
 # east column between the partitions' east pins and the logic there, and the
 # partitions leave only TopMetal1, so the top keeps more of Metal2 to Metal4
 # than the partition does (with the partition's adjustments, 0.65 on Metal2,
