@@ -97,16 +97,15 @@ export MAKE_TRACKS = $(flow)/make_tracks.tcl
 export FASTROUTE_TCL = $(flow)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/dcb/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# Global routing does not converge on this floorplan: Metal2 is asked for
-# 130% of its capacity, mostly in the 200 um east column, and the partitions'
-# edge pins sit in gcells without capacity (run t6). The detailed router is
-# given the congested result and three passes. Repair and antenna repair at
-# global routing, and antenna repair after detailed routing, are skipped,
-# since each incremental route of the congested design ran for many minutes
-# on one thread; sign-off reports what is left. This floorplan is for the
-# first pass only.
+# Global routing still leaves 19,437 of overflow in the weighting fences
+# (run t9). The detailed router's first pass over that took 71 minutes on
+# eight threads and left 137,954 violations, most of them shorts, so it is
+# given one more pass (iterations 0 and 1) and sign-off reports what is left. Repair and antenna repair at global
+# routing, and antenna repair after detailed routing, are skipped, since each
+# incremental route of the congested design ran for many minutes on one
+# thread.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
