@@ -140,3 +140,48 @@ One point was left as it is. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the
 fourth ``axi_clk`` edge after ``axi_aresetn`` falls, not with the pin, because
 the AXI reset is synchronized for assertion too. The interconnect that drives
 the reset is in reset itself over that time.
+
+Review of the top's floorplan change
+------------------------------------
+
+The wider top of Floorplan (60 um west strip, 400 um east column, die
+1,980 x 3,919.86 um, with weighting fences of 120 rows at the time) was
+reviewed against the requirements and the specification alone, by working
+concrete cases. The fences went back to 80 rows after runs t8 and t9a.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+F1  risk     The register and BIST buses run about 2.9 mm   None in the floorplan. The paths are timed as   Flat timing of run t9: paths
+             from the north strip to the north end of       they are.                                       into a partition keep +1.53 ns
+             ``u_pair3``'s east edge. At 0.66 to 0.70 ns                                                    of setup in ``func`` at the
+             per mm with 0.6 ns of register spread, the                                                     slow corner; -2.35 ns in
+             top's side of the 3.0 ns budget is about                                                       ``capture``
+             0.37 ns short.
+F2  risk     The budgets assume 0.10 to 0.15 ns of skew,    None in the floorplan. Hold and setup are       Sign-off of run t9: port
+             but the top's tree spreads its registers over  judged on the routed top.                       registers spread by 1.14 ns
+             0.6 ns; the west strip's hold paths into the                                                   (open, ``dcb:clocks``); flat
+             partitions have about 60 um of wire.                                                           hold into the partitions
+                                                                                                            +0.43 ns in ``func`` at the
+                                                                                                            fast corner, -0.54 ns on scan
+                                                                                                            paths at the slow corner
+F3  risk     The partitions' origins (y = 40.00, 989.88,    None. The pin access of the detailed router     Detailed routing of run t9
+             1,939.76 and 2,889.64 um) are not multiples    shows whether the offsets matter.               found an access point for
+             of the 0.42 um Metal3 pitch, so each copy's                                                    every pin
+             pins sit off the top's tracks by a different
+             amount.
+F4  risk     No run backed the new outline.                 Runs t8 to t9 on it.                            Global routing of runs t8,
+                                                                                                            t8b, t9a and t9
+F5  text     The plan gave three top widths, and the east   The table under Floorplan gives the die and     Floorplan
+             column is 400.32 um, not 400 um.               column as built.
+F6  text     The Top subsection still gives the first       The paragraph under Floorplan gives the middle  Floorplan
+             derivation's die, middle (y = 1,556.64 um)     of the die (1,959.93 um) and path lengths for
+             and path lengths.                              the built die; the subsections stay as the
+                                                            method.
+F7  text     The Top pins table gives edge lengths and      The paragraph under Floorplan gives the output  Floorplan
+             positions of the first derivation.             pins' middle and the AXI span as built.
+F8  text     The drop estimate used L = 1,680 um and the    Drop estimate updated to L = 1,980 um and the   Sign-off of run t9: 1.99 mV
+             sheet resistance at 27 C.                      sheet resistance at 125 C (3.4 mV against       on VDD and 2.47 mV on VSS
+                                                            21.6 mV).
+=== ======== ============================================== =============================================== ==============================
+

@@ -42,7 +42,8 @@ weighting multipliers missed setup at the slow corner by 1.24 ns after the
 clock tree (run t6), and by 3.23 ns on a wider die (run t8). The weighting
 therefore multiplies a byte of the weight at a time since commit
 e09bbc5, with the same latency (Weighting, adder tree and normalizer).
-The partition's RTL is unchanged.
+The partition's RTL is unchanged, and its sign-off passes again on that
+commit. The top of run t9 is built from it.
 
 The partition's die at 52% utilization is measured in run p7:
 

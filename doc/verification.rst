@@ -179,19 +179,21 @@ Netlist simulations
 
 Three simulations of the project's own run on the netlists of both levels,
 the top's with the four partitions' netlists in place (``make netlist-sim``).
-In run t6 the top's netlist is the one after global routing (the top has no
-detailed routing), written without fill and diodes, with the partition's
-signed-off netlist of run p7. Standard cells come from the kit: Verilator takes
+In run t9 the top's netlist is the routed one that sign-off writes, with the
+partition's signed-off netlist of run p7. The simulations read the netlists
+only, so the routing violations of run t9 do not enter them. Run t6 had run
+them on the top's netlist after global routing, with the same results but
+827, 827, 827 and 828 flops in the top's chains. Standard cells come from the kit: Verilator takes
 models built from the typical Liberty view by Yosys, with a clock-gate model of
 the project's own, and Icarus takes the kit's Verilog models with a 0.1 ns
 clock-to-output on every flop. The SRAMs are the bench's models.
 
 =============== ================================================ =================================== ====================================
-target          what it checks                                   result, run t6 with p7              bad input that fails it
+target          what it checks                                   result, run t9 with p7              bad input that fails it
 =============== ================================================ =================================== ====================================
 ``scan-sim``    a random sequence through each of the 16 chains  every chain returns its sequence    one chain link cut
                 in shift mode returns unchanged after exactly    after 1,095 cycles (partition
-                the chain's length                               chains) or 827, 827, 827 and 828
+                the chain's length                               chains) or 843, 843, 843 and 844
                                                                  (top chains)
 ``reset-sim``   four-state power-up (Icarus): no control output  11 control outputs known from cycle an X forced into ``out_valid``'s
                 unknown after the resets, reports after the      15 to 5,501; 41 registers read back register
@@ -222,25 +224,32 @@ target that passes only when the report fails on a bad input (a missing
 SPEF, a required slack of 2.0 ns, a wrong utilization target, a moved
 macro or partition).
 
-On the first pass the SRAM path and floorplan reports ran on the partition
-(run p7, figures in the run record). Flat timing ran on the top of run t6,
-which has no detailed routing: its netlist and placement-estimate parasitics
-after global routing, with the partition's signed-off netlist and extracted
-parasitics in all four instances (``runs/reports/t6_flat_timing.csv``).
+The SRAM path and floorplan reports ran on the partition (run p7, figures in
+the run record) and the floorplan report on the top of run t9 (clean, with a
+59.04 um west strip, 19.74 to 20.16 um channels and a 399.36 um east
+column). Flat timing ran on the routed top of run t9, whose detailed routing
+ended with violations (``runs/t8_t9_wider_top.rst``), with the partition's
+signed-off netlist and extracted parasitics of run p7 in all four instances
+(``runs/reports/t9_flat_timing.csv``).
 
 ========= ============== =============== ================ ===================
 mode      corner         setup WNS (ns)  hold WNS (ns)    boundary, worst
                                                           setup / hold (ns)
 ========= ============== =============== ================ ===================
-func      slow           -3.258          -0.436           +0.260 / +0.116
-func      fast           +1.805          -0.568           +2.732 / -0.144
-shift     slow           +15.589         -0.436           +31.852 / +0.116
-capture   slow           -3.258          -0.436           +0.532 / +0.116
+func      slow           -9.822          -1.320           -1.329 / -0.050
+func      fast           +1.831          -0.729           +2.767 / -0.274
+shift     slow           +13.593         -1.319           +28.968 / -0.540
+capture   slow           -9.822          -1.320           -2.352 / -0.540
 ========= ============== =============== ================ ===================
 
-The worst setup paths are inside the top (the normalizer and the weighting
-multipliers), and the worst hold at the boundary is -0.144 ns on a path out
-of a partition at the fast corner. The extractor's SPEF declares ``|`` as its
+The worst setup paths lie inside the top, in the weighting partial products,
+whose wires detour around the congestion of the east column. Paths into the
+partitions keep +1.527 ns of setup in ``func`` at the slow corner, and paths
+out of them miss by 1.329 ns. The worst boundary setup path runs into a
+partition in ``capture`` (-2.352 ns), and the worst boundary hold paths are scan paths into the partitions (-0.540 ns) and
+a path out of a partition at the fast corner (-0.274 ns). In run t6, with
+placement-estimate parasitics after global routing, the top missed setup by
+3.258 ns and hold by 0.568 ns. The extractor's SPEF declares ``|`` as its
 divider and keeps the ``/`` of flat names, which ``read_spef -path`` did not
 find inside a partition instance (156,644 drivers unannotated on the first
 try). The report now reads such a SPEF from a copy with ``/`` as the divider

@@ -14,3 +14,19 @@ branch_pair,setup_slack_ns,0.128619
 branch_pair,synth_cells,35634
 branch_pair,timed_endpoints,42280
 branch_pair,wire_length_um,1.6988e+06
+dcb,bench_bist_cycles,5148
+dcb,bench_fixed_latency_cycles,27
+dcb,bench_output_interval_cycles,4
+dcb,cell_area_um2,577631
+dcb,core_area_um2,7.73884e+06
+dcb,die_area_um2,7.76132e+06
+dcb,excepted_endpoints,16
+dcb,exceptions,11
+dcb,hold_slack_ns,-1.23567
+dcb,max_delays_ns,2
+dcb,period_ns,8.68
+dcb,power_mw,204.513
+dcb,setup_slack_ns,-9.56851
+dcb,synth_cells,25627
+dcb,timed_endpoints,36498
+dcb,wire_length_um,5.13415e+06

@@ -44,3 +44,50 @@ In t9 hold repair after the tree stopped with -0.96 ns in the register bridge
 hold buffers broke setup on the same paths, so they were taken out again. The
 root buffers of ``axi_clk`` had matched the mean arrival of the two clocks to
 0.028 ns.
+
+Detailed routing and sign-off of run t9
+---------------------------------------
+
+The detailed router's first pass over the global route of t9 took 71 minutes
+on eight threads and left 137,954 violations. A second pass (seven threads,
+44 minutes) ended with 159,144::
+
+    Viol/Layer      Metal2  Metal3  Metal4  Metal5  TopMetal1
+    Metal Spacing    10819     866    3039    2738       1609
+    Short            41545   23968   20302   14946       4955
+
+Of the markers in its report, 96% lie in the east column, and most of those
+level with the weighting fences of ``g_weight[0]`` to ``g_weight[2]``
+(y = 1,500 to 1,750, 2,250 to 2,500 and 3,000 to 3,500 um), where global
+routing had left its overflow. The west strip, the channels and the
+partitions' edges hold about 850. The router found an access point for every
+pin, the partitions' pins included. Fill, the final report and the GDS
+followed, and the top's views were written, one corner a session.
+
+``signoff run signoff/dcb.toml --record`` then ran on the layout.
+It ended in SIGNOFF FAIL with 16 checks passed, among them bench, equiv,
+mutants (28 of 30), coverage, gatesim, crossings, levels, grid, macros and
+the goals. Static IR drop was 1.99 mV on VDD and 2.47 mV on VSS, and power
+204.5 mW for the die. Eight checks failed only because pending rows written
+for run t6 no longer matched a failure (parasitics, corners, sdc,
+constrained, exceptions, power, ir, record); those rows were removed. Open
+are routing (16,427 violations), drc (18,167 markers of 18 rules, 12,837 of
+them Metal2 spacing), lvs (759 shorts, one of them between VDD and VSS),
+antenna (487 nets), slack, clocks and electrical. The verdict lines are in
+``runs/reports/t9_dcb_signoff.txt``.
+
+The checks that the congested routing fails are listed in
+``signoff/pending`` with their figures. The sign-off timing reflects the
+detours and shorts of the unfinished routing: setup misses by 9.57 ns at the
+slow corner in the weighting partial products (1.92 ns at the typical
+corner), where the tree left -0.74 ns at placement parasitics, and hold by
+1.24 ns on the weighting's partial-product adder, whose ``first`` register is
+behind a clock gate. The core-clock registers at the top's ports are spread
+by 1.14 ns against 0.5 ns.
+
+The weighting fences are the cause that is left. The next pass has to lower
+the routing demand there, for example with fewer wires between the
+partitions and the weighting (every pair's ``held_i`` and ``held_q`` also
+run to the reference select), a wider column level with the fences, or
+the multipliers placed with timing-driven placement so that their nets stay
+short.
