@@ -73,8 +73,10 @@ for run t6 no longer matched a failure (parasitics, corners, sdc,
 constrained, exceptions, power, ir, record); those rows were removed. Open
 are routing (16,427 violations), drc (18,167 markers of 18 rules, 12,837 of
 them Metal2 spacing), lvs (759 shorts, one of them between VDD and VSS),
-antenna (487 nets), slack, clocks and electrical. The verdict lines are in
-``runs/reports/t9_dcb_signoff.txt``.
+antenna (487 nets), slack, clocks and electrical. A second run on the same
+layout with the stale rows removed ended in SIGNOFF OPEN, with 24 checks
+passed and the record within 2% of the first run's figures. The verdict
+lines of both runs are in ``runs/reports/t9_dcb_signoff.txt``.
 
 The checks that the congested routing fails are listed in
 ``signoff/pending`` with their figures. The sign-off timing reflects the

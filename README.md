@@ -25,11 +25,10 @@ The partition has been taken from RTL to GDS and is signed off:
 again on the RTL of commit e09bbc5, which changes a top module only. The top
 has been taken to GDS on a die grown to 1,980 x 3,919.86 um (run t9), but its
 global routing still overflows in the weighting fences and its detailed
-routing ends with 16,427 violations by sign-off's count, so its sign-off run
-ends in SIGNOFF FAIL on run t9. Its misses are listed in
-[signoff/pending](signoff/pending), and the checks that failed only on pending
-rows left from run t6 pass with those rows removed (seven of them in an
-`--only` run; the eighth, record, wrote the run's figures).
+routing ends with 16,427 violations by sign-off's count. Its sign-off,
+`signoff run signoff/dcb.toml`, ends in SIGNOFF OPEN on run t9: 24 checks
+pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open,
+each listed with its figure in [signoff/pending](signoff/pending).
 The RTL was frozen at commit ff77229; one change has followed, with its
 reason, at commit e09bbc5 (see the specification's RTL freeze). Figures
 below come from the runs in [runs/runs.csv](runs/runs.csv), each described in
@@ -111,7 +110,7 @@ else is installed.
 | `make place` | the partition through placement, with the checks on constraints, macros, supplies and the floorplan |
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
 
-`make ci` took 702 s on a clean clone of commit f357d98 with an empty HOME,
+`make ci` took 727 s on a clean clone of commit 92b204b with an empty HOME,
 on a machine busy with other runs. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbench (`tb/`), constraints by mode (`constraints/`),
 the flow's configuration and hooks (`flow/`), the sign-off configuration
