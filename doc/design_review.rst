@@ -314,9 +314,14 @@ D6  medium   Two runs showed 0.65 ns of clock slew at a     Open. The register h
                                                             gate cloning; what makes it is not traced.
 D7  low      ``ABC_CLOCK_PERIOD_IN_PS`` of 5,000 left the   None; the setting stays at the period.          Runs t14e and t14f
              mapping unchanged (t14e, t14f).
-D8  high     Antenna repair after global routing placed     Open. The legalization runs inside              Run t22b
-             two diodes that its own legalization could     ``repair_antennas``, where the hooks that move
-             not place (DPL-0036, t22b), and the flow       cells off the partitions do not run; where the
-             stopped; t18 on the same configuration         diodes stood was not read.
-             passed.
+D8  high     Antenna repair after global routing placed     The diodes that the repair held FIRM are        Global routing of t23e and
+             diodes that its own legalization could not     released, every new diode joins its fence and   t25 (no stop, no antenna
+             place (DPL-0036, t22b and t23e: a diode in     is legalized through the placement hook, and    violation left)
+             the north strip fence, not its member), or     the repair goes on (a wrapper in the
+             left two FIRM beside a fence that they had     global-route hook).
+             joined (DPL-0008, t23e).
+D9  medium   Upright wires of the ranking, update and       Fences moved 300 um away from the column's      Global routing of t23a to t23d
+             register file cross ``weight_1``: with less    middle (t25): global routing converged, but     and t25; detailed route of
+             Metal2 in the fences, global routing does not  setup after repair fell from -0.118 to          t23e and t25 (open)
+             converge (t23a to t23d).                       -0.866 ns on the register read data.
 === ======== ============================================== =============================================== ==============================

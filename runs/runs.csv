@@ -39,3 +39,9 @@ t21,dcb,e09bbc5,5_1_grt,-3.01,-63.28,-0.06,23 after the second round of 50 itera
 p9,branch_pair,e9241ec,6_final,0.249,0.00,0.023,0,0,,595160,rebuilt from committed files with an empty build folder; SIGNOFF PASS (not recorded) (runs/p9_t22_rebuild_and_fence_joining.rst)
 t22a,dcb,e9241ec with FENCE_JOIN_CONNECTED,5_1_grt,-0.614,,0.035,0 after 8 extra iterations,not routed,,,only cells sharing a net with a weighting fence join it; fences 50.0 to 53.6% full; setup after the tree -3.21 ns against -0.99 ns (t22b) (runs/p9_t22_rebuild_and_fence_joining.rst)
 t22b,dcb,e9241ec,5_1_grt,-0.096,,0.046,stopped in antenna repair (DPL-0036 on 2 diodes),not routed,,,committed top configuration on the p9 views; fences 50.4 to 57.7% full after the tree; setup after the tree -0.99 ns (runs/p9_t22_rebuild_and_fence_joining.rst)
+p10,branch_pair,f2b7ca7,6_final,0.173,0.00,0.025,0,0,35634,595100,rebuilt from committed files on a new machine; SIGNOFF FAIL on one SRAM output (A_DOUT[5] 64.66 fF against 64) (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t23a,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.65 0.50 0.15,5_1_grt,,,,"2,492 congested edges at iteration 30 and growing (not converged)",not routed,,,partition's capacity in the weighting fences; stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t23b,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.50 0.40 0.10,5_1_grt,,,,"1,038 congested edges at iteration 40 and growing (not converged)",not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t23c,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.45 0.25 0.05,5_1_grt,,,,462 congested edges at iteration 30 and growing (not converged),not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t23d,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.35 0.25 0.05,5_1_grt,,,,458 congested edges at iteration 30 and growing (not converged),not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t24,dcb,f2b7ca7 with PLACE_DENSITY 0.45,4_cts,-1.61,-21.37,-0.20,not routed,not routed,,,lower placement density; stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)

@@ -132,6 +132,11 @@ export REMOVE_REBUFFER_CHAINS = 1
 export MAKE_TRACKS = $(flow)/make_tracks.tcl
 export FASTROUTE_TCL = $(flow)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/dcb/pre_global_route.tcl
+# DCB_FENCE_ADJUSTMENT (flow/dcb/fastroute.tcl) is not set. With the
+# partition's capacity in the weighting fences, or only less of Metal2 there
+# (0.35 to 0.65), global routing did not converge: the upright wires of
+# u_rank, u_update and the register file that cross weight_1 found no room in
+# the lane (runs t23a to t23d).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Global routing stops on overflow, so that detailed routing starts only from
 # a clean route. A guide on Metal1 to Metal5 over a partition stops the flow

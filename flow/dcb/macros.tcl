@@ -65,14 +65,34 @@ fence north_strip [list [$core xMin] $north_bottom [$core xMax] [$core yMax]] \
 # placement blockage: the placer counted one into the fixed area of every
 # fence and diverged (GPL-0305).
 set lane [expr {round($::env(DCB_LANE_WIDTH) * $dbu)}]
+
+# The ranking, update, normalizer and register file fill the column from
+# about 1.0 to 3.2 mm above its foot. With each fence level with its
+# partition's middle, the 660 um between fences could not hold them, and
+# their upright wires crossed weight_1 and weight_2, which the detailed
+# router could then not finish (runs t18, t23e). Each fence therefore moves
+# DCB_WEIGHT_SPREAD um away from the column's middle, but stays level with
+# its partition.
+set spread 0
+if {[info exists ::env(DCB_WEIGHT_SPREAD)]} {
+  set spread [expr {round($::env(DCB_WEIGHT_SPREAD) * $dbu)}]
+}
+set column_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach name [lsort [dict keys $partitions]] {
   set box [[dict get $partitions $name] getBBox]
   set left [expr {[$core xMin] + int(ceil(([$box xMax] + 20 * $dbu - [$core xMin]) / double([$site getWidth]))) * [$site getWidth]}]
   set right [expr {[$core xMin] + ([$core xMax] - $lane - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   set rows $::env(DCB_WEIGHT_ROWS)
-  set bottom [expr {[$core yMin] + int(($middle - $rows * $row_height / 2 - [$core yMin]) / $row_height) * $row_height}]
-  set top [expr {$bottom + $rows * $row_height}]
+  set height [expr {$rows * $row_height}]
+  set start [expr {$middle - $height / 2}]
+  if {$middle > $column_middle} {
+    set start [expr {min($start + $spread, [$box yMax] - $height)}]
+  } else {
+    set start [expr {max($start - $spread, [$box yMin])}]
+  }
+  set bottom [expr {[$core yMin] + int(($start - [$core yMin]) / $row_height) * $row_height}]
+  set top [expr {$bottom + $height}]
   set index [string index $name end]
   fence weight_$index [list $left $bottom $right $top] [list "g_weight\\\[$index\\\]"]
 }
