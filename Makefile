@@ -69,8 +69,14 @@ all: signoff
 
 # The flow reruns every stage whose inputs are newer than its results. make
 # handoff never runs it, and writes the views from the final databases as
-# they are (mk/handoff.mk).
+# they are (mk/handoff.mk). The fill step also repairs the routed database
+# (flow/eco_repair.tcl), so a change of that script's content removes the
+# step's result first.
 branch_pair-final:
+	sum=$$(sha256sum flow/eco_repair.tcl); \
+	if [ "$$(cat $(PARTITION_RESULTS)/eco_repair.sha256 2>/dev/null)" != "$$sum" ]; then \
+	  rm -f $(PARTITION_RESULTS)/5_3_fillcell.odb; mkdir -p $(PARTITION_RESULTS); echo "$$sum" > $(PARTITION_RESULTS)/eco_repair.sha256; \
+	fi
 	$(branch_pair_flow) finish
 
 # the top is built against the partition's routed views

@@ -23,6 +23,45 @@ long net can pass the flow and fail sign-off. The flow does not repeat a
 database exactly from one machine to the next, so a pass of p9 does not
 carry over to p10.
 
+p11: the partition with a repair on the routed database
+--------------------------------------------------------
+
+``flow/eco_repair.tcl`` now runs ahead of the partition's fill
+(``PRE_FILLCELL_TCL``). It extracts the routed database with the flow's own
+rules in a session of its own, scales the capacitance by 1.12 and 0.88 for
+the slow and fast corners as sign-off does, and puts a buffer beside the
+driver of every net whose capacitance or slew is within 10% of its limit.
+The new cells alone are legalized, their nets routed again, and the stage
+fails on any routing marker, antenna violation, unrouted net or limit still
+broken. On p10's routed database it found one pin::
+
+    u_hist/u_macro/A_DOUT[5]               64.000   64.661   -0.661 (VIOLATED)
+    eco_repair: 1 buffers inserted, 1 wires removed
+    [INFO DRT-0199]   Number of violations = 375.   (then 369, 369, 1, 0)
+
+and afterwards the worst capacitance was 56.0 fF at
+``u_dl1_odd/u_macro/A_DOUT[28]``, with setup (+0.173 ns) and hold unchanged
+at the flow's own estimate. The stage took 532 s. On the same routed database with the detailed router
+held to one pass (``DETAILED_ROUTE_END_ITERATION=0``, a bad input on
+purpose) the stage failed as it should::
+
+    Error: fillcell.tcl, 16 eco_repair: 375 routing violations, see .../5_3_eco_drc.rpt
+
+``make branch_pair-final`` with the stage, ``make branch_pair-views`` and
+``signoff run signoff/branch_pair.toml`` then gave (run p11,
+``runs/reports/p11_branch_pair_signoff.txt``)::
+
+    PASS  electrical   37 of 37 items passed, 553 s
+    SIGNOFF PASS branch_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.173 ns, hold +0.026 ns and 595,120 um^2 of cells. The top runs
+t23 to t25 were built against p10's views, which differ from p11's by that
+one buffer inside the partition.
+
+Extracting in the routing
+session itself stopped the router on wires that the extraction had
+rewritten (DRT-1010), hence the second session.
+
 t23: capacity in the weighting fences
 -------------------------------------
 
@@ -147,9 +186,13 @@ Both were routed in detail with the flow's settings (t23e at eight threads,
 t25 at six). Violations after each pass, as the router printed them::
 
     pass   t18       t23e      t25
-    0      37,301    35,651
+    0      37,301    35,651    48,930
     1      28,928    26,528
     2      27,520    24,854
+    3      14,994    12,227
+
+t25 started with a third more violations than t23e, in line with its denser
+middle, and was stopped after its first pass.
 
 What was not run
 ----------------

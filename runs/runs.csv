@@ -45,3 +45,4 @@ t23b,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.50 0.40 0.10,5_1_grt,,,,"1,038 cong
 t23c,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.45 0.25 0.05,5_1_grt,,,,462 congested edges at iteration 30 and growing (not converged),not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
 t23d,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.35 0.25 0.05,5_1_grt,,,,458 congested edges at iteration 30 and growing (not converged),not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
 t24,dcb,f2b7ca7 with PLACE_DENSITY 0.45,4_cts,-1.61,-21.37,-0.20,not routed,not routed,,,lower placement density; stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+p11,branch_pair,eb6b303 with flow/eco_repair.tcl,6_final,0.173,0.00,0.026,0,0,35634,595120,p10 with one buffer from the repair on the routed database (A_DOUT[5] of u_hist); SIGNOFF PASS (not recorded) (runs/p10_t23_t25_fence_capacity_and_spread.rst)

@@ -94,3 +94,5 @@ export MAKE_TRACKS = $(flow)/make_tracks.tcl
 export FASTROUTE_TCL = $(flow)/fastroute.tcl
 # fill without decap cells, which break the kit's rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# buffers on nets that the extraction puts near a limit, before the fill
+export PRE_FILLCELL_TCL = $(flow)/eco_repair.tcl

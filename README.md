@@ -26,7 +26,7 @@ The partition has been taken from RTL to GDS and signed off on run p7, and
 again on run p8 against budgets derived per interface from the routed top
 (see the specification's top-to-partition budgets): `signoff run
 signoff/branch_pair.toml --record` ends in SIGNOFF PASS on p8, which is now
-the partition that the top is built against. Rebuilt from the committed files with an empty build folder (run p9, commit e9241ec), it signs off again with setup +0.249 ns and hold +0.023 ns. The top has been
+the partition that the top is built against. Rebuilt from the committed files with an empty build folder (run p9, commit e9241ec), it signs off again with setup +0.249 ns and hold +0.023 ns. The flow does not repeat a database exactly from one machine to the next: a second rebuild (p10) failed sign-off on one SRAM output (64.66 fF against 64 fF at the slow corner), so the partition's flow now ends with a repair on the routed database (`flow/eco_repair.tcl`, ahead of the fill), and with it the rebuild signs off (run p11, setup +0.173 ns, hold +0.026 ns). The top has been
 taken to GDS once, on run t9, with a congested route: its sign-off,
 `signoff run signoff/dcb.toml`, ends in SIGNOFF OPEN with routing, antenna,
 drc, lvs, slack, clocks and electrical open, each listed with its figure in
@@ -48,7 +48,7 @@ and fast corners, in all four modes, with propagated clocks, 5% derates and
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.680 ns in every mode and corner | setup +0.260 ns, hold +0.022 ns | p8 |
+| core clock, partition | 8.680 ns in every mode and corner | setup +0.173 ns, hold +0.026 ns (p8: +0.260 and +0.022) | p11 |
 | core clock, top | 8.680 ns in every mode and corner | setup -9.57 ns, hold -1.24 ns at the slow corner on the unfinished routing (t9); setup -0.27 ns, hold +0.027 ns after repair at global-route parasitics (t18), not signed off | t9, t18 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
@@ -86,10 +86,16 @@ sign-off command judges it:
   when this was written. Keeping repeaters that only pass a fence out of it
   (run t22a) filled the fences evenly (at most 53.6% against 57.7% after the
   tree, t22b) but cost 2.2 ns of setup after the tree and 0.5 ns after repair
-  at global routing (-0.614 against -0.096 ns), so it is not used. t22b, on
-  the committed configuration, stopped in antenna repair after global
-  routing, where the repair's own legalization could not place two diodes
-  (DPL-0036); this is open (run record "Runs p9 and t22").
+  at global routing (-0.614 against -0.096 ns), so it is not used. t22b and
+  t23e stopped in antenna repair after global routing, on diodes that stood
+  in a fence without being its members; the repair is now followed by the
+  fences' own legalization, and t23e and t25 end global routing with no
+  antenna violation. Less Metal2 in the fences (t23a to t23d) kept global
+  routing from converging, and fences moved apart (t25) cost 0.75 ns of
+  setup and a third more first-pass violations. t23e, on the committed
+  configuration, had 35,651, 26,528, 24,854 and 12,227 violations after its
+  first four passes, and had not finished when this was written (run record
+  "Runs p10, t23 to t25").
 * The weighting's multipliers and pair sums set the top's setup. With
   Booth-encoded multipliers, sizing-only repair after rebuffer chains are
   removed, and fences of 80 rows, setup after repair at global routing is
