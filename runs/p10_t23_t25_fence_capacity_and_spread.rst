@@ -183,7 +183,7 @@ Detailed routing
 ----------------
 
 Both were routed in detail with the flow's settings (t23e at eight threads,
-t25 at six). Violations after each pass, as the router printed them::
+t25 at six). t23e was still running when this record was written. Violations after each pass, as the router printed them::
 
     pass   t18       t23e      t25
     0      37,301    35,651    48,930
@@ -191,10 +191,64 @@ t25 at six). Violations after each pass, as the router printed them::
     2      27,520    24,854
     3      14,994    12,227
 
+    4      13,760    10,715
+    5      13,311     9,772
+
 t25 started with a third more violations than t23e, in line with its denser
 middle, and was stopped after its first pass.
+
+Where t23e's markers lie
+------------------------
+
+The router's report after pass 5 (``5_route_drc.rpt-5.rpt``, 9,772 markers:
+7,627 shorts and 2,133 spacing, 5,861 of them on Metal2) puts 9,606 of them
+in ``weight_1``, 120 in ``weight_2`` and 46 elsewhere. The rest of the top is
+nearly clean. Within ``weight_1`` they crowd into its corners and its north
+and east edges, and 15,948 of the nets that they name belong to the fence's
+own weighting.
+
+Fill of ``weight_1`` by ninths of its area, north row first (cell area over
+area, inline odb query on each stage's database of t23e)::
+
+    stage                fill    west  middle  east
+    global placement     43.5%   35    50      56
+                                 29    45      54
+                                 18    46      56
+    after placement      48.1%   75    38      85
+                                 14    19      41
+                                 47    27      87
+    after the tree       58.5%   90    54      92
+                                 15    33      64
+                                 53    33      93
+    after global route   61.3%   92    60      92
+                                 16    35      70
+                                 57    34      93
+
+Global placement spreads the fence evenly and leaves no member outside it
+(0 of 2,252). The detailed placement at the end of the placement stage then
+packs the members into the fence's corners and edges (938 of 2,678 within
+20 um of an edge, against 406 of 2,252 before), and every later legalization
+adds to those corners. The legalizer places the members of a group on its
+own, pulling them to the region's corners. The cause of ``weight_1``'s
+markers is this packing to 90% and more in its corners, not the fence's mean
+fill. The fix to try next is to legalize the weighting fences' members
+where global placement put them (the groups held back from the legalizer,
+which then only moves them within reach), judged by the fill of each ninth
+and by the router's first passes.
+
+t26: padding in the fences
+--------------------------
+
+``DCB_FENCE_PADDING`` (``flow/dcb/pre_global_route.tcl``) puts one site of
+padding to the left of every cell of a weighting fence before the first
+legalization of the global-route stage, for pin access on Metal2. From
+t23e's tree: global routing converged after 17 extra iterations with 23.02%
+used, but setup after repair was -1.055 ns on 13 endpoints (t23e: -0.118 ns),
+since the legalization moved cells by up to 210 um. Its detailed route had
+not reported its first pass when this record was written.
 
 What was not run
 ----------------
 
-No sign-off of the top. No flat timing. t24 was not routed.
+No sign-off of the top. No flat timing. t24 was not routed. No top run was
+built against p11's views.

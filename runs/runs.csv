@@ -46,3 +46,6 @@ t23c,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.45 0.25 0.05,5_1_grt,,,,462 congest
 t23d,dcb,f2b7ca7 with DCB_FENCE_ADJUSTMENT 0.35 0.25 0.05,5_1_grt,,,,458 congested edges at iteration 30 and growing (not converged),not routed,,,stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
 t24,dcb,f2b7ca7 with PLACE_DENSITY 0.45,4_cts,-1.61,-21.37,-0.20,not routed,not routed,,,lower placement density; stopped (runs/p10_t23_t25_fence_capacity_and_spread.rst)
 p11,branch_pair,eb6b303 with flow/eco_repair.tcl,6_final,0.173,0.00,0.026,0,0,35634,595120,p10 with one buffer from the repair on the routed database (A_DOUT[5] of u_hist); SIGNOFF PASS (not recorded) (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t23e,dcb,eb6b303,5_2_route,-0.118,,0.05,0 after 7 extra iterations,"9,772 after six detailed-route passes (not finished; 9,606 in weight_1)",,,committed configuration on p10's views; antenna repair in fences fixed; weight_1's corners packed to 90% by the legalizer (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t25,dcb,eb6b303 with DCB_WEIGHT_SPREAD 300,5_2_route,-0.866,-11.6,0.05,0 after 9 extra iterations,"48,930 after the first detailed-route pass; stopped",,,fences moved 300 um away from the column's middle (runs/p10_t23_t25_fence_capacity_and_spread.rst)
+t26,dcb,eb6b303 with DCB_FENCE_PADDING 1,5_1_grt,-1.055,-8.4,0.035,0 after 17 extra iterations,not finished,,,one site of padding in the weighting fences from t23e's tree (runs/p10_t23_t25_fence_capacity_and_spread.rst)

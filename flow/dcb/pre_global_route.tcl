@@ -56,5 +56,16 @@ if {[info commands ::flow_repair_antennas] eq ""} {
     return $result
   }
 }
+# DCB_FENCE_PADDING sites to the left of every cell of a weighting fence,
+# for pin access on Metal2, where the detailed router left most of its
+# markers (runs t18 and t23e). The legalization below applies it.
+if {[info exists ::env(DCB_FENCE_PADDING)] && $::env(DCB_FENCE_PADDING) > 0} {
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[string match weight_* [$group getName]]} {
+      set members [lmap inst [$group getInsts] {sta::find_instance [$inst getName]}]
+      set_placement_padding -instances $members -left $::env(DCB_FENCE_PADDING)
+    }
+  }
+}
 source $::env(DCB_FLOW)/dcb/partition_antennas.tcl
 source $::env(DCB_FLOW)/dcb/fastroute.tcl

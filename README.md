@@ -93,9 +93,13 @@ sign-off command judges it:
   antenna violation. Less Metal2 in the fences (t23a to t23d) kept global
   routing from converging, and fences moved apart (t25) cost 0.75 ns of
   setup and a third more first-pass violations. t23e, on the committed
-  configuration, had 35,651, 26,528, 24,854 and 12,227 violations after its
-  first four passes, and had not finished when this was written (run record
-  "Runs p10, t23 to t25").
+  configuration, had 35,651, 26,528, 24,854, 12,227, 10,715 and 9,772
+  violations after its first six passes, and had not finished when this was
+  written. 9,606 of the last 9,772 lie in `weight_1`, in its corners, which
+  the legalizer packs to 90% and more while global placement had spread the
+  fence evenly (18% to 56% per ninth); legalizing the fences' members where
+  global placement put them is the next fix (run record "Runs p10, t23 to
+  t25", design review D10).
 * The weighting's multipliers and pair sums set the top's setup. With
   Booth-encoded multipliers, sizing-only repair after rebuffer chains are
   removed, and fences of 80 rows, setup after repair at global routing is
@@ -147,7 +151,7 @@ else is installed.
 | `make place` | the partition through placement, with the checks on constraints, macros, supplies and the floorplan |
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
 
-`make ci` took 640 s on a clean clone of commit 9adcc0f with an empty HOME,
+`make ci` took 675 s on a clean clone of commit 5fa6fc9 with an empty HOME,
 on a machine busy with other runs. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
