@@ -228,8 +228,8 @@ Global placement spreads the fence evenly and leaves no member outside it
 (0 of 2,252). The detailed placement at the end of the placement stage then
 packs the members into the fence's corners and edges (938 of 2,678 within
 20 um of an edge, against 406 of 2,252 before), and every later legalization
-adds to those corners. The legalizer places the members of a group on its
-own, pulling them to the region's corners. The cause of ``weight_1``'s
+adds to those corners. That the legalizer places a group's members from the
+region's corners is read from these figures, not from its source. The cause of ``weight_1``'s
 markers is this packing to 90% and more in its corners, not the fence's mean
 fill. The fix to try next is to legalize the weighting fences' members
 where global placement put them (the groups held back from the legalizer,
