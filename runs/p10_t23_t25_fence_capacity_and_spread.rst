@@ -236,6 +236,17 @@ where global placement put them (the groups held back from the legalizer,
 which then only moves them within reach), judged by the fill of each ninth
 and by the router's first passes.
 
+A check of that fix outside the flow, on t23e's ``3_4_place_resized.odb``
+(an inline script, not committed): with the four weighting regions and their
+groups removed before the legalization, ``weight_1`` kept global placement's
+spread (ninths of 19% to 59%, fill 46.8%), with an average displacement of
+2.8 um (6.9 um with the regions) and at most 29.5 um. Recreated afterwards,
+the regions held 153 cells on the wrong side of a fence edge (14 members
+outside ``weight_1``), so the legalization after global placement would have
+to run without the weighting regions for good, or fix those cells first.
+Removing only the members (regions kept, as exclusive or inclusive) moved
+every member out of the fence. Not yet run through the flow.
+
 t26: padding in the fences
 --------------------------
 
