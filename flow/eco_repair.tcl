@@ -15,22 +15,35 @@ report_electrical
 # nets next to the repaired ones.
 set pins [pins_near_limit 0.10]
 puts "eco_repair: [llength $pins] pins within 10% of their limit: $pins"
-if {[llength $pins] == 0} {
+
+# Hold is repaired on the extraction to a margin of ECO_HOLD_MARGIN ns. Timed
+# flat with the top (both netlists and every level's extraction), hold inside
+# the partition read 0.032 ns worse than the partition alone, on a scan input
+# 0.35 ns of clock skew behind its launching register (u_peak/rep_q1[30]:
+# +0.022 ns alone, -0.010 ns flat, runs t29 and p12). 90 endpoints of p12 lie
+# under 0.07 ns at the fast corner.
+set hold_margin 0.07
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco_repair: worst hold %.3f ns against a margin of %.3f ns" $hold_before $hold_margin]
+if {[llength $pins] == 0 && $hold_before >= $hold_margin} {
   return
 }
 
-# buffers next to the drivers
 set block [ord::get_db_block]
 set before [eco_snapshot]
 global_route -start_incremental
+# buffers next to the drivers
 set nets [eco_buffer_drivers $pins eco]
+if {$hold_before < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 global_connect
 
 # legalize the new cells only, reroute their nets; the stage fails on any
 # routing miss that remains
 eco_legalize $before
 lassign [eco_release_wires $before] changed rerouted
-puts "eco_repair: [llength $nets] buffers inserted, $rerouted wires removed"
+puts "eco_repair: [llength $nets] buffers inserted, $changed new or moved cells, $rerouted wires removed"
 global_route -end_incremental
 eco_route eco_repair $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 read_extracted_corners
