@@ -62,7 +62,35 @@ def inputs(level):
     return list(dict.fromkeys(files))
 
 
+# GDS records whose payload is the date of writing (BGNLIB, BGNSTR)
+GDS_DATED = (0x01, 0x05)
+
+
+def gds_checksum(path):
+    """The checksum of a GDS file without the dates of its library and cells,
+    which every merge writes anew: the flow's final step streams the GDS again
+    on each run, and new dates alone would rewrite the views."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        data = file.read()
+    at = 0
+    while at < len(data):
+        if at + 4 > len(data):
+            sys.exit(f"handoff: {path}: truncated GDS record at byte {at}")
+        length = int.from_bytes(data[at:at + 2], "big")
+        if length < 4:
+            if data[at:].strip(b"\0"):
+                sys.exit(f"handoff: {path}: GDS record of length {length} at byte {at}")
+            break
+        kind = data[at + 2]
+        digest.update(data[at:at + 4] if kind in GDS_DATED else data[at:at + length])
+        at += length
+    return digest.hexdigest()
+
+
 def checksum(path):
+    if str(path).endswith(".gds"):
+        return gds_checksum(path)
     digest = hashlib.sha256()
     with open(path, "rb") as file:
         while block := file.read(1 << 20):
