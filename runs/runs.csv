@@ -53,3 +53,4 @@ t27,dcb,85d2f65 with DCB_RELEASE_WEIGHT_FENCES 1,6_final,-1.534,-65.8,-0.396,0 a
 p12,branch_pair,1c77865 (fill stage repeated; database identical),6_final,0.204,0.00,0.022,0,0,35634,595170,"rebuilt from committed files on a new machine; SIGNOFF PASS (runs/p12_t28_fitted_estimate.rst)"
 t28,dcb,1c77865 (ECO stage of 4c028a2),6_final,-1.377,-31.39,0.050,0 after 9 extra iterations,"0 after nine detailed-route passes; 18 clock trunk nets open after the ECO",25531,,"top estimate fitted to extraction; ECO on the routed database; sign-off: slack, electrical, routing, lvs and parasitics open (runs/p12_t28_fitted_estimate.rst)"
 t29,dcb,t28's routed database with the ECO stage of 17ffb24,6_final,-0.824,-6.607,0.051,0 after 9 extra iterations (t28),"3 Metal3 shorts at u_pair0's clock pin; no open net",25531,551570,"ECO in three rounds with small drivers buffered and open nets routed again; sign-off without drc, bench, coverage, rtl and mutants: slack, electrical and routing open (runs/p12_t28_fitted_estimate.rst)"
+p13,branch_pair,4664e17 (fill stage on p12's routed database),6_final,0.204,0.00,0.067,0,0,35634,596750,"hold repaired on the extraction to a 0.07 ns margin (97 hold buffers); SIGNOFF PASS (runs/p13_t30_top_fit_and_driver_side.rst)"
