@@ -97,17 +97,13 @@ signoff: dcb-final
 	exit $$status
 
 # The top's estimate of wire resistance and capacitance (flow/dcb/layer_rc_fit.tcl,
-# committed) is fitted to the extraction of a routed database: by default the
-# top's own (LAYER_RC_LEVEL = dcb), whose long wires load Metal4 half as much
-# again as the partition's short ones; LAYER_RC_LEVEL = branch_pair fits the
-# partition's. LAYER_RC_RUN names the run in the file's header.
+# committed) is fitted to the extraction of the routed partition, whose wires
+# are the top's on Metal1 to Metal5. LAYER_RC_RUN names the run in its header.
 LAYER_RC_RUN ?= unnamed
-LAYER_RC_LEVEL ?= dcb
 layer-rc:
 	mkdir -p build/layer_rc
-	$($(LAYER_RC_LEVEL)_flow) run RUN_SCRIPT=$(CURDIR)/scripts/wire_rc_table.tcl RUN_LOG_NAME_STEM=wire_rc_table \
-		ODB=$(CURDIR)/build/$(LAYER_RC_LEVEL)/results/ihp-sg13g2/$(LAYER_RC_LEVEL)/base/6_final.odb \
-		TABLE=$(CURDIR)/build/layer_rc/table.tsv SPEF=$(CURDIR)/build/layer_rc/nominal.spef
+	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/scripts/wire_rc_table.tcl RUN_LOG_NAME_STEM=wire_rc_table \
+		ODB=$(CURDIR)/$(PARTITION_RESULTS)/6_final.odb TABLE=$(CURDIR)/build/layer_rc/table.tsv SPEF=$(CURDIR)/build/layer_rc/nominal.spef
 	python3 scripts/fit_layer_rc.py build/layer_rc/table.tsv build/layer_rc/nominal.spef flow/dcb/layer_rc_fit.tcl $(LAYER_RC_RUN)
 
 dcb-synth:

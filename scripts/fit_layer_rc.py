@@ -163,7 +163,6 @@ def main():
             f"{100 * r_err:.1f}%, sum {100 * r_ratio:.1f}% of extraction.\n"
             "# Capacitance is scaled by sign-off's extraction factor at each corner.\n"
             "# Units: kohm and pF per micron, kohm per via.\n")
-        out.write("set ::layer_rc_fitted {" + " ".join(k[1] for k in wires) + "}\n")
         if small:
             out.write("# not fitted (too little wire or too few vias): "
                       + ", ".join(f"{k[0]} {k[1]}" for k in small) + "\n")

@@ -33,12 +33,7 @@ source $::env(DCB_FLOW)/join_fences.tcl
 # the west strip or to the east column, whichever side the other pins of
 # their nets lie on. Moving every one east sent the west strip's nets across
 # the partitions and back, where no layer has room (global routing overflowed
-# over the partitions in run t4). A buffer or inverter goes to the side of
-# its input's driver, so that it, and not the driver, drives the wire across:
-# by the mean of its pins, the repeater that repair put on the 1.55 mm wire of
-# u_valid_check/_538_ (an sg13g2_nor3_2 in the west strip) went to the wire's
-# far end, which left the small driver with the whole wire (3.4 ns of slew
-# against 2.5, runs t28 and t29).
+# over the partitions in run t4).
 set block [ord::get_db_block]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -66,24 +61,7 @@ foreach inst [$block getInsts] {
   }
   set sum 0
   set pins 0
-  set inputs [lmap iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
-    set iterm
-  }]
-  if {[llength $inputs] == 1 && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-    set net [[lindex $inputs 0] getNet]
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        incr sum [lindex [$other getAvgXY] 1]
-        incr pins
-      }
-    }
-    foreach port [$net getBTerms] {
-      incr sum [[$port getBBox] xMin]
-      incr pins
-    }
-  }
-  foreach iterm [expr {$pins > 0 ? {} : [$inst getITerms]}] {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     foreach other [$net getITerms] {

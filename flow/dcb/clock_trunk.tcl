@@ -292,15 +292,11 @@ dict for {name iterms} $taps {
   }
   lappend tap_nets [$net getName]
 }
-# A partition's tap net takes no non-default rule: it runs a few microns to
-# the partition's clock pin, which is 0.30 um high on Metal3, and a wire of
-# the trunk's 0.40 um width into it touched the partition's obstruction on
-# both sides of the pin (3 shorts at u_pair0's pin after the routing of the
-# ECO stage, run t29).
 dict for {partition feed} $partition_feed {
   lassign $feed parent y
   set net [trunk_buffer tap_$partition $feed_x $y [dict get $driven $parent]]
   [[$block findInst $partition] findITerm clk] connect $net
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 

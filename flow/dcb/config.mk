@@ -163,6 +163,4 @@ export POST_GLOBAL_ROUTE_TCL = $(flow)/dcb/partition_guides.tcl
 # and electrical repair on sign-off's extraction, the changed nets rerouted.
 # DCB_ECO_PAD_TAPS (padding the clock taps there too) is not set.
 export PRE_FILLCELL_TCL = $(flow)/dcb/eco_closure.tcl
-# Three rounds took setup from -1.555 to -1.161, -0.944 and -0.824 ns (run
-# t29); a fourth round follows the pessimistic estimate of changed nets.
-export DCB_ECO_ROUNDS = 4
+export DCB_ECO_ROUNDS = 3

@@ -25,27 +25,6 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_taps.tcl]
 set ::partition_delay [partition_insertion_delay]
 
-# Until they are routed, the nets that the ECO makes or changes take
-# placement's estimate, which counts the Steiner length. On the routed top,
-# nets of 400 um and more extracted 1.25 to 1.32 times that estimate (sum
-# over each length band; 1.55 to 1.60 at the 90th percentile), because the
-# router's wires are longer (an sg13g2_nand3_1 of u_rank drove 721 um of
-# wire across a 503 um box: 169 fF, 1.97 ns, the worst path of run t29).
-# The estimate's signal wire therefore takes 1.3 times the fitted values.
-set detour 1.3
-set scaled 0
-set file [open [file join $::env(DCB_FLOW) dcb layer_rc_fit.tcl]]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^set_wire_rc -corner (\S+) -signal -resistance (\S+) -capacitance (\S+)$} $line -> corner r c]} {
-    set_wire_rc -corner $corner -signal -resistance [expr {$r * $detour}] -capacitance [expr {$c * $detour}]
-    incr scaled
-  }
-}
-close $file
-if {$scaled != 2} {
-  error "eco_closure: layer_rc_fit.tcl gave $scaled signal wire values, not 2"
-}
-
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(DCB_ECO_ROUNDS)] ? $::env(DCB_ECO_ROUNDS) : 2}]
 

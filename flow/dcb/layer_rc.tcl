@@ -10,10 +10,9 @@
 # lower layers: 2.5 against 0.44 ohm/um on Metal2, 0.09 against 0.17 fF/um
 # on Metal5 (flow/dcb/layer_rc_fit.tcl).
 #
-# The layers and vias take the fit to the extraction of a routed database
-# (layer_rc_fit.tcl, written by scripts/fit_layer_rc.py, which lists the
-# fitted layers in ::layer_rc_fitted). A layer that the fit lacks, such as
-# TopMetal1 and TopMetal2 where the partition has no wire, takes the LEF's
+# Metal2 to Metal5 and their vias take the fit to the extraction of the
+# routed partition (layer_rc_fit.tcl, written by scripts/fit_layer_rc.py).
+# TopMetal1 and TopMetal2, where the partition has no wire, take the LEF's
 # values as a single corner gets them (RPERSQ over the width; CPERSQDIST
 # times the width plus both edges), with the capacitance scaled by the
 # corner's extraction factor as in the fit.
@@ -24,7 +23,6 @@ set tech [ord::get_db_tech]
 set micron [expr {double([$tech getDbUnitsPerMicron])}]
 foreach {corner scale} {slow 1.12 fast 0.88} {
   foreach name {TopMetal1 TopMetal2} {
-    if {$name in $::layer_rc_fitted} { continue }
     set layer [$tech findLayer $name]
     set width [expr {[$layer getWidth] / $micron}]
     set resistance [expr {[$layer getResistance] / $width / 1000.0}]
