@@ -184,3 +184,75 @@ proc eco_buffer_drivers {pins prefix} {
   }
   return $nets
 }
+
+# placement's estimate for every net, then the extraction over the routed ones
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_extracted_corners
+}
+
+# Nets that the extraction of the routed database finds in pieces
+# (scripts/spef_opens.py on the nominal SPEF of read_extracted_corners). The
+# router's ECO passes left 18 clock trunk nets open at their buffers' pins
+# while it reported no marker and every net routed (run t28).
+proc eco_open_nets {} {
+  set script [file join $::env(DCB_FLOW) .. scripts spef_opens.py]
+  set lines [split [exec python3 $script $::env(OBJECTS_DIR)/eco_nominal.spef] "\n"]
+  if {![regexp {^spef_opens: (\d+) open nets} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
+    error "eco: unexpected output of spef_opens.py: [lindex $lines end]"
+  }
+  return [lrange $lines 0 end-1]
+}
+
+# Open nets lose their wires and are routed again, at most three times; the
+# stage fails on any that stays open. Reconnecting a pin marks the net for
+# the global router's incremental update.
+proc eco_reroute_opens {label step drc_report} {
+  set block [ord::get_db_block]
+  for {set try 0} {$try < 3} {incr try} {
+    set opens [eco_open_nets]
+    if {![llength $opens]} { return }
+    puts "$label: $step, [llength $opens] nets open after routing, routed again: $opens"
+    global_route -start_incremental
+    foreach name $opens {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    eco_route $label $drc_report
+    eco_parasitics
+  }
+  set opens [eco_open_nets]
+  if {[llength $opens]} {
+    error "$label: [llength $opens] nets still open after routing: $opens"
+  }
+}
+
+# Output pins of cells of drive strength 1 or 2 (and partition pins) that
+# drive more than load_fF at the slow corner on a path within 0.05 ns of a
+# setup miss. Setup repair could size such cells up but not buffer their
+# nets (RSZ-0075 on every net it tried, run t28), and they set the worst
+# paths: an sg13g2_nor4_2 of the register file's read multiplexer took
+# 1.56 ns on 151 fF (run t28).
+proc weak_drivers {load_fF} {
+  set scene [sta::find_scene slow]
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.05] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+      set cell [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {![$master isBlock] && ![regexp {_[12]$} [$master getName]]} { continue }
+      set net [get_nets -of_objects $pin]
+      if {[$net capacitance $scene max] * 1e15 > $load_fF} {
+        set name [get_full_name $pin]
+        if {$name ni $pins} { lappend pins $name }
+      }
+    }
+  }
+  return $pins
+}

@@ -164,3 +164,13 @@ export POST_GLOBAL_ROUTE_TCL = $(flow)/dcb/partition_guides.tcl
 # DCB_ECO_PAD_TAPS (padding the clock taps there too) is not set.
 export PRE_FILLCELL_TCL = $(flow)/dcb/eco_closure.tcl
 export DCB_ECO_ROUNDS = 3
+
+# Last repairs on the routed and filled top (eco_final.tcl): the partitions'
+# clock tap nets routed again without the trunk's rule, and a buffer beside
+# each driver of a pin over its limit. The final stage drops FILL_CELLS, so
+# the stage takes the fill cells under a name of its own.
+export PRE_FINAL_REPORT_TCL = $(flow)/dcb/eco_final.tcl
+# One pass took setup from -0.824 to -0.090 ns (run t33); a second found two
+# more small drivers and read -0.099 ns (run t34).
+export DCB_ECO_FINAL_PASSES = 1
+export DCB_FILL_CELLS = $(FILL_CELLS)

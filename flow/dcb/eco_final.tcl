@@ -1,0 +1,99 @@
+# Last repairs on the routed and filled top, ahead of the final report
+# (PRE_FINAL_REPORT_TCL), judged on the extraction as sign-off scales it
+# (flow/eco_procs.tcl):
+#   1. each driver of a pin over its slew or capacitance limit gets a buffer
+#      beside it: the repeater that repair put on the 1.55 mm wire of
+#      u_valid_check/_538_ (an sg13g2_nor3_2 in the west strip) sits at the
+#      wire's far end, so the small driver kept the whole wire (3.4 ns of
+#      slew against 2.5, run t29).
+#   2. each small driver (drive strength 1 or 2) of over 60 fF on a path
+#      within 0.05 ns of a setup miss gets a buffer beside it, on the
+#      extraction: the ECO stage's rounds judged such nets on placement's
+#      estimate once they had changed, and the worst path of run t29 kept an
+#      sg13g2_nand3_1 on 169 fF (1.97 ns) and an sg13g2_a22oi_1 on 86 fF
+#      (1.90 ns);
+#   3. each partition's clock tap net loses the trunk's non-default rule and
+#      is routed again. It runs a few microns from its tap buffer to the
+#      partition's clock pin, which is 0.30 um high on Metal3; the rule's
+#      0.40 um wire that the ECO stage's routing drew into it touched the
+#      partition's obstruction on both sides of the pin (3 shorts at u_pair0,
+#      run t29);
+# The fill cells make way for the new cells and come back afterwards. The
+# stage fails on routing markers, antennas, unrouted or open nets, and on any
+# pin that stays over its limit; timing is reported and judged by sign-off.
+set_propagated_clock [all_clocks]
+set_cmd_units -time ns -capacitance fF
+source [file join $::env(DCB_FLOW) eco_procs.tcl]
+
+set block [ord::get_db_block]
+remove_fillers
+eco_parasitics
+puts "eco_final: before"
+report_electrical
+
+# Passes run until setup and the limits are met, or DCB_ECO_FINAL_PASSES
+# (flow/dcb/config.mk) have run.
+set passes [expr {[info exists ::env(DCB_ECO_FINAL_PASSES)] ? $::env(DCB_ECO_FINAL_PASSES) : 1}]
+for {set pass 0} {$pass < $passes} {incr pass} {
+  if {$pass > 0 && [sta::worst_slack_cmd max] >= 0 && [llength [pins_near_limit 0.0]] == 0} {
+    break
+  }
+  set before [eco_snapshot]
+  global_route -start_incremental
+
+  # 1. a buffer beside each driver of what is over a limit, and 2. beside each
+  # small driver of over 60 fF on a path within 0.05 ns of a setup miss
+  set pins [pins_near_limit 0.0]
+  puts "eco_final: pass $pass, [llength $pins] pins over their limits: $pins"
+  set weak [weak_drivers 60]
+  puts "eco_final: pass $pass, [llength $weak] small drivers of over 60 fF on failing paths: $weak"
+  # one pin a net, since a buffer changes the net of the driver's pin
+  set names {}
+  set chosen {}
+  foreach pin [concat $pins $weak] {
+    set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {$name ni $names} {
+      lappend names $name
+      lappend chosen $pin
+    }
+  }
+  set nets [eco_buffer_drivers $chosen [expr {$pass == 0 ? "eco_final" : "eco_final_$pass"}]]
+
+  # 3. the partitions' clock tap nets, without the non-default rule
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "branch_pair"} { continue }
+    set net [[$inst findITerm clk] getNet]
+    if {[$net getNonDefaultRule] eq "NULL"} { continue }
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    $iterm connect $net
+    lappend taps [$net getName]
+  }
+  puts "eco_final: pass $pass, [llength $taps] partition tap nets without the non-default rule: $taps"
+
+  global_connect
+
+  eco_legalize $before
+  lassign [eco_release_wires $before] changed rerouted
+  puts "eco_final: pass $pass, [llength $nets] buffers inserted, $changed new or moved cells, $rerouted wires removed"
+  global_route -end_incremental
+  eco_route eco_final $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  eco_parasitics
+  eco_reroute_opens eco_final "pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: after pass $pass"
+  report_electrical
+}
+
+filler_placement $::env(DCB_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "eco_final: after"
+report_electrical
+set pins [pins_near_limit 0.0]
+if {[llength $pins] > 0} {
+  error "eco_final: limits still broken at $pins"
+}
