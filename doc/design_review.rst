@@ -355,15 +355,69 @@ D12 high     Incremental detailed routing on the routed     The ECO stage finds 
              and every net routed: 18 after t28's ECO, 20   open. Why the router drops the pins is not      database; t29's ECO stage
              after one inserted buffer (6 with the non-     traced.
              default rule taken off).
-D13 medium   A repeater that repair puts on a wire across   Open in the flow; the ECO buffers the small     t28's sign-off (electrical);
-             a partition is moved by the placement hook to  drivers of long nets on failing paths and the   t29's ECO stage
-             one side, here the wire's far end, so the      drivers of what is over a limit.
-             driver still sees the whole wire
-             (``u_valid_check/_538_``, 353 fF, 3.4 ns of
-             slew, t28).
-D14 medium   Setup repair on the routed top sizes cells up  Small drivers of over 60 fF on failing paths    t28's ECO log; t29's ECO stage
-             but buffers no net (RSZ-0075 on each one it    get a buffer beside them.
-             tried), so the register file's read paths
-             into ``u_reg_bridge`` kept an
-             ``sg13g2_nor4_2`` on 151 fF (1.56 ns).
+D13 medium   A repeater that repair puts on a wire across   Fixed on the routed database: the final ECO     t28's sign-off (electrical);
+             a partition is moved by the placement hook to  stage (``flow/dcb/eco_final.tcl``) puts a       t33's sign-off (electrical
+             one side, here the wire's far end, so the      buffer beside each driver over a limit on the   passes)
+             driver still sees the whole wire               extraction. The hook still places the
+             (``u_valid_check/_538_``, 353 fF, 3.4 ns of    repeater; a change to it was tried in t30 and
+             slew, t28).                                    t31 (D19).
+D14 medium   Setup repair on the routed top sizes cells up  Small drivers of over 60 fF on failing paths    t28's ECO log; t29's ECO
+             but buffers no net (RSZ-0075 on each one it    get a buffer beside them, in the ECO stage's    stage; t33's final stage and
+             tried), so the register file's read paths      rounds on the estimate and again in the final   sign-off (setup -0.090 ns)
+             into ``u_reg_bridge`` kept an                  stage on the extraction (54 drivers on t29's
+             ``sg13g2_nor4_2`` on 151 fF (1.56 ns).         database, run t33).
+=== ======== ============================================== =============================================== ==============================
+
+Findings from runs p13 to t31
+-----------------------------
+
+These came from flat timing of runs t29 and p12, the drc run on t29, and the
+routed tops of runs t30 to t34 with their ECO stages (run record "Runs p13
+and t30"). The changes tried in t30 and t31 are not in the flow: neither
+run's ECO stage reached a routed result (t30 diverged and was stopped, t31
+stopped on an error). The flow is the one that built t29, with a final ECO
+stage on the routed database (t33).
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D15 high     The ECO's routing took the partition's clock   Fixed on the routed database: the final ECO     t29's sign-off (routing);
+             tap net at the trunk rule's 0.40 um width      stage routes the partitions' tap nets again     t33's sign-off (routing
+             into a 0.30 um Metal3 pin, touching the        without the rule (they are a few microns        passes)
+             partition's obstruction on both sides of the   long). The same change in the tree script was
+             pin: 3 shorts at ``u_pair0`` (t29).            tried in t30 and t31.
+D16 medium   Timed flat with the top, hold inside the       Fixed. The partition's fill stage repairs hold  p13's sign-off (hold
+             partition reads 0.032 ns worse than alone:     on the extraction to 0.07 ns                    +0.067 ns); flat timing of
+             ``u_peak/rep_q1[30]``'s scan-data input,       (``flow/eco_repair.tcl``).                      t29 with p13 (run record)
+             0.35 ns of clock skew behind its launching
+             register, -0.010 ns flat, +0.022 ns alone
+             (t29 and p12).
+D17 medium   The flow's last step streams the GDS again on  Fixed. The hand-off stamp reads a GDS without   Three writes of one layout:
+             every run; the new dates alone rewrote the     the dates of its library and cells              two dates give one checksum,
+             partition's views, and their new file dates    (``scripts/handoff.py``).                       one added shape another
+             restarted the top's flow from synthesis.                                                       (probe, not committed)
+D18 high     Nets that an ECO round changes are estimated   Open. Tried in t30 and t31: the ECO's estimate  t29's extraction against
+             from their Steiner length; on the routed top   at 1.3 times the fitted wire values. t31's      placement's estimate (run
+             long nets extract 1.25 to 1.32 times that      first round still met setup on the estimate     record); t31's first ECO
+             (the router's detours), and each of t29's      (-0.012 ns) and read -1.223 ns once routed.     round
+             rounds met setup on the estimate and fell
+             short once routed.
+D19 medium   The first form of a fix for D13 sent every     Open. Tried in t31: only a repeater, a buffer   4_1_cts logs of t30 and t31
+             buffer over a partition to its driver's side:  or inverter that drives one pin, goes to its
+             setup after the tree read -1.09 ns (t30)       driver's side.
+             against -0.01 ns with the later form (t31).
+D20 high     The ECO's repair_design counts antenna diodes  Open. Tried in t31: nets over the fanout limit  t30's ECO log (rounds 0 and
+             as fanout, which sign-off does not: on t30's   only by their diodes left out of the repair.    1); a probe of round 0's
+             routed top it split 26 such nets into          Left out, the AXI reset synchronizer's net got  repair on t30's routed top
+             ``sg13g2_buf_1`` and ``_2`` fanout buffers     no repair either, and its slew rose from 4.5    (25 nets left out, 1
+             that drove up to 2.5 mm of wire (522 fF on     to 6.5 ns in the round (t31).                   repaired); t31's ECO log
+             the estimate, 700 fF extracted), and setup
+             went from -0.879 to -2.573 ns after the round
+             and -3.285 ns after the next (t30, and
+             likewise with D19's later form on t30's
+             route).
+D21 medium   Setup repair on the routed top stopped in its  Open. A run that goes on past the error was     t31's ECO log
+             second round on a net whose global route       started and stopped before its first round
+             reached one of its two pins (RSZ-0074 on       ended, for the sign-off runs' cores.
+             ``u_bist_ctrl/_158_``, t31).
 === ======== ============================================== =============================================== ==============================

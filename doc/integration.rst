@@ -13,15 +13,13 @@ specification (Hollyhock-DCB specification).
 Status
 ------
 
-The top level is not signed off. Its layout of run t29 (the ECO stage on
-the routed top of run t28) misses setup by 0.824 ns at the slow corner
-(worst in ``u_rank``), has 2 slew pins over the limit on one wire across
-``u_pair1`` and 3 Metal3 shorts between the clock tap net of ``u_pair0`` and
-that partition's obstruction beside its clock pin; hold, clocks, antenna,
-parasitics, IR drop and the other checks that sign-off ran on it pass
-(Hollyhock-DCB README, Status). The top's views below come from that layout.
-The partition is signed off (SIGNOFF PASS on run p12, against the budgets
-derived per interface), and the top is built against its views.
+The top level is not signed off. Its layout of run t33 (the final ECO stage
+on the routed top of run t29) misses setup by 0.090 ns at the slow corner on
+3 register reads into ``u_reg_bridge``; hold, electrical limits, routing,
+drc, lvs, clocks, antenna, parasitics, IR drop and the other checks of
+sign-off pass on it (Hollyhock-DCB README, Status). The top's views below
+come from that layout. The partition is signed off (SIGNOFF PASS on run p13,
+against the budgets derived per interface), and the top uses its views.
 
 Outline and pins
 ----------------
@@ -30,7 +28,7 @@ The block is a rectangle of 1,980.00 x 3,919.86 um (7.7613 mm^2), with its
 origin at the south-west corner. The four partitions, 1,519.68 x 929.88 um
 each and all in R0, lie in one column at x = 60 um, with ``u_pair3`` at
 y = 20.16 um, ``u_pair2`` at 986.16 um, ``u_pair1`` at 1,952.16 um and
-``u_pair0`` at 2,917.74 um (run t29). The west strip holds the input registers, the
+``u_pair0`` at 2,917.74 um (run t33). The west strip holds the input registers, the
 east column the weighting, combining and output, the north strip the AXI4-Lite
 slave and the BIST controller, and the south strip the clock entry, the core
 reset synchronizer and the scan ports.
@@ -81,7 +79,7 @@ uses the functional periods.
 The timing views give the block's insertion delay on both clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip's clock tree
 must allow for it, because the port budgets count from the mean clock
-arrival at the block's port registers. The views of run t29 give 3.71 to
+arrival at the block's port registers. The views of run t33 give 3.71 to
 4.48 ns on ``clk`` and 4.07 to 4.08 ns on ``axi_aclk`` for a rising edge at
 the slow corner; sign-off's check of clocks passes on that run.
 
@@ -166,11 +164,12 @@ four partitions. The set is derived per interface from the routed top of run
 t9 and the routed partition of run p7, and given with its derivation in the
 specification (Hollyhock-DCB specification, Top-to-partition budgets). The
 partition's constraint files in this hand-off carry it, and the partition was
-signed off against it in runs p8 and p12. Flat timing across both levels
-on runs t29 and p12 meets every path into and out of the partitions (setup
-+1.099 and +0.126 ns at the slow corner, hold +0.138 and +0.296 ns at the
-fast corner), misses hold by 0.010 ns on one scan-data input inside each
-partition at the fast corner, and misses setup inside the top by 0.974 ns.
+signed off against it in runs p8, p12 and p13. Flat timing across both levels
+on runs t33 and p13 meets every path into and out of the partitions (setup
++1.082 and +0.135 ns at the slow corner, hold +0.147 and +0.299 ns at the
+fast corner) and hold everywhere, and misses setup at the slow corner by
+0.269 ns, mostly inside the top and on two paths inside each partition
+(run record of p13 and t30).
 The partition budgets do not change the block's ports.
 
 Power
@@ -204,9 +203,9 @@ with the power of the same run.
 =========== ======= =============== ============================================ =====
 level       share   limit at 1.20 V measured                                     run
 =========== ======= =============== ============================================ =====
-partition   1.0%    12.0 mV         VDD 0.61 mV (0.05%), VSS 0.70 mV (0.06%)     p12
+partition   1.0%    12.0 mV         VDD 0.61 mV (0.05%), VSS 0.70 mV (0.06%)     p13
                                     at 41.5 mW
-top         2.0%    24.0 mV         VDD 3.02 mV (0.25%), VSS 2.69 mV (0.22%)     t29
+top         2.0%    24.0 mV         VDD 3.02 mV (0.25%), VSS 2.69 mV (0.22%)     t33
                                     at 199.5 mW for the die
 =========== ======= =============== ============================================ =====
 
@@ -244,22 +243,22 @@ which it was written.
 ============== ========= ============== ======================== =============================== =======================
 view           level     corner         mode                     file                            made from
 ============== ========= ============== ======================== =============================== =======================
-GDS            top                                               ``dcb.gds``                     run t29, RTL of e09bbc5
-LEF abstract   top                                               ``dcb.lef``                     run t29, RTL of e09bbc5
-Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t29, RTL of e09bbc5
+GDS            top                                               ``dcb.gds``                     run t33, RTL of e09bbc5
+LEF abstract   top                                               ``dcb.lef``                     run t33, RTL of e09bbc5
+Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t33, RTL of e09bbc5
                          fast                                    ``dcb_typ.lib``,
                                                                  ``dcb_fast.lib``
-netlist        top                                               ``dcb.v``                       run t29, RTL of e09bbc5
-SPEF           top       nominal                                 ``dcb.spef``                    run t29, RTL of e09bbc5
+netlist        top                                               ``dcb.v``                       run t33, RTL of e09bbc5
+SPEF           top       nominal                                 ``dcb.spef``                    run t33, RTL of e09bbc5
 SDC            top                      func, shift, capture,    ``dcb_func.sdc`` and one        constraints at the
                                         bist                     for each other mode             hand-off commit
-GDS            partition                                         ``branch_pair.gds``             run p12, RTL of ff77229
-LEF abstract   partition                                         ``branch_pair.lef``             run p12
-Liberty        partition slow, typ,     functional               ``branch_pair_slow.lib``,       run p12
+GDS            partition                                         ``branch_pair.gds``             run p13, RTL of ff77229
+LEF abstract   partition                                         ``branch_pair.lef``             run p13
+Liberty        partition slow, typ,     functional               ``branch_pair_slow.lib``,       run p13
                          fast                                    ``branch_pair_typ.lib``,
                                                                  ``branch_pair_fast.lib``
-netlist        partition                                         ``branch_pair.v``               run p12
-SPEF           partition nominal                                 ``branch_pair.spef``            run p12
+netlist        partition                                         ``branch_pair.v``               run p13
+SPEF           partition nominal                                 ``branch_pair.spef``            run p13
 SDC            partition                func, shift, capture,    ``branch_pair_func.sdc`` and    constraints at the
                                         bist                     one for each other mode         hand-off commit
 ============== ========= ============== ======================== =============================== =======================
@@ -267,8 +266,10 @@ SDC            partition                func, shift, capture,    ``branch_pair_f
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAM views at -55 C). The views in the table were
 written by ``make branch_pair-views`` and ``make dcb-views`` from the final
-databases of runs p12 and t29, and the top of runs t28 and t29 was built
-against the partition's views of p12. Each manifest names the commit at which its views
+databases of runs p13 and t33. The top's routed database of runs t28 and
+t29 was built against the partition's views of p12; its final ECO stage
+(t33) and its sign-off read those of p13 (p13 adds hold cells inside the
+partition; its abstract is p12's). Each manifest names the commit at which its views
 were written.
 
 * The top's GDS contains the partitions, the SRAM macros and the standard

@@ -1244,6 +1244,28 @@ matched again to core_clk at the register bridge, with the changed nets
 routed again and any net that the extraction finds open routed once more.
 The figures that it reaches are those of the run records and the README.
 
+A last ECO stage works on the routed and filled database, ahead of the final
+report (``flow/dcb/eco_final.tcl``). On the extraction alone, with no
+estimate in between, it puts a buffer beside each driver over a slew or
+capacitance limit and beside each small driver (drive strength 1 or 2) of
+over 60 fF on a path within 0.05 ns of a setup miss, routes the partitions'
+clock tap nets again without the trunk's non-default rule (the 0.30 um
+partition pin takes no 0.40 um wire without touching the obstruction beside
+it), and routes again the nets that the extraction finds open. On t29's
+database it took setup from -0.824 to -0.090 ns (run t33).
+
+A fit to the routed top's own wires (0.23 against 0.15 pF/mm on Metal4 at
+the slow corner), repeaters over the partitions sent to their drivers' side,
+and an ECO estimate of 1.3 times the fitted wire for the nets that it changes
+(the routed top's long nets extracted 1.25 to 1.32 times placement's
+estimate) took the routed top to -0.879 ns before the ECO (run t30, against
+-1.555 ns on t28), but its ECO stage diverged, and they are not in the flow;
+the run record of p13 and t30 gives the causes found.
+
+Hold inside the partition is repaired on its extraction to a margin of
+0.07 ns (``flow/eco_repair.tcl``), because timed flat with the top it read
+0.032 ns worse than alone (runs t29 and p12).
+
 
 Power grid and IR drop
 ----------------------

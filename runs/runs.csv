@@ -54,3 +54,9 @@ p12,branch_pair,1c77865 (fill stage repeated; database identical),6_final,0.204,
 t28,dcb,1c77865 (ECO stage of 4c028a2),6_final,-1.377,-31.39,0.050,0 after 9 extra iterations,"0 after nine detailed-route passes; 18 clock trunk nets open after the ECO",25531,,"top estimate fitted to extraction; ECO on the routed database; sign-off: slack, electrical, routing, lvs and parasitics open (runs/p12_t28_fitted_estimate.rst)"
 t29,dcb,t28's routed database with the ECO stage of 17ffb24,6_final,-0.824,-6.607,0.051,0 after 9 extra iterations (t28),"3 Metal3 shorts at u_pair0's clock pin; no open net",25531,551570,"ECO in three rounds with small drivers buffered and open nets routed again; sign-off without drc, bench, coverage, rtl and mutants: slack, electrical and routing open (runs/p12_t28_fitted_estimate.rst)"
 p13,branch_pair,4664e17 (fill stage on p12's routed database),6_final,0.204,0.00,0.067,0,0,35634,596750,"hold repaired on the extraction to a 0.07 ns margin (97 hold buffers); SIGNOFF PASS (runs/p13_t30_top_fit_and_driver_side.rst)"
+t30,dcb,f578b6e and 4b72159 (not in the flow) on p13's views,5_3_fillcell (stopped),-0.879,-19.66,0.012,0,0 (before the ECO),,,"top's own wire fit, repeaters at their drivers, untreed tap nets, ECO estimate 1.3 times; routed top 0.68 ns closer than t28, ECO diverged (-2.573 and -3.285 ns after rounds 0 and 1), stopped (runs/p13_t30_top_fit_and_driver_side.rst)"
+t30b,dcb,t30's routed database with t31's ECO stage and hook (not in the flow),5_3_fillcell (stopped),-2.573,-134.86,0.047,,,,,"ECO round 0 as in t30: the hook was not the cause; diode-only fanout found by a probe (runs/p13_t30_top_fit_and_driver_side.rst)"
+t31,dcb,a157bbd and 4493ecd (not in the flow) on p13's views,5_3_fillcell (failed),-1.245,-43.28,-0.006,0,0 (before the ECO),,,"repeater rule for one-pin buffers, diode-only fanout left out of repair; ECO round 0 -1.223 ns, round 1 stopped on RSZ-0074 (runs/p13_t30_top_fit_and_driver_side.rst)"
+t32,dcb,t29's filled database with the final ECO stage (limits and tap nets only),6_final,-0.798,-6.614,0.049,,0,25531,,"sign-off in part: routing and electrical pass; stopped for t33 (runs/p13_t30_top_fit_and_driver_side.rst)"
+t33,dcb,7c98a68 (t29's filled database with the final ECO stage) on p13's views,6_final,-0.090,-0.140,0.051,0 (t28),0,25531,552380,"55 buffers on the extraction; sign-off: everything passes but setup (3 endpoints), drc and lvs included (runs/p13_t30_top_fit_and_driver_side.rst)"
+t34,dcb,t33's stage with a second pass,6_final,-0.099,-0.152,0.051,,0,25531,,"second pass found 2 small drivers and read worse than one pass; one pass kept (runs/p13_t30_top_fit_and_driver_side.rst)"
