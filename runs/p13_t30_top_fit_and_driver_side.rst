@@ -176,8 +176,11 @@ the six parts of the extra rules; 41 minutes). Slack is open: setup
 from ``u_axi_slave/req_write`` to ``u_reg_bridge/core_rdata[25]``: the
 register file's read multiplexer and eight ``sg13g2_buf_4`` and ``_8``
 repeaters over about 2 mm to the bridge. Hold is met (+0.051 ns). Record
-compared the figures with those recorded on run t9; the run with
-``--record`` is below.
+compared the figures with those recorded on run t9. With the pending rows
+rewritten to setup alone, ``signoff run signoff/dcb.toml --record`` on t33
+ends in SIGNOFF OPEN: 29 checks pass, slack is open, and record is not
+applicable while it writes the figures to ``runs/signoff.csv``
+(``runs/reports/t33_dcb_signoff_record.txt``).
 
 The drc decks also ran on t29 alone (``runs/reports/t29_dcb_drc.txt``,
 45 minutes): no marker. The t28 run's 11,264 ``metal1_pin_Offgrid`` markers

@@ -42,9 +42,10 @@ beside each small driver of a long net on a failing path, and routes the
 partitions' clock tap nets again without the trunk's rule. That took setup
 from -0.824 to -0.090 ns and removed the two slew pins and the three shorts
 at `u_pair0`'s clock pin that t29 had (design review D13, D14, D15).
-`signoff run signoff/dcb.toml` on t33 passes every check but slack, the
-drc decks included (see the run record for the verdict); the only open item
-in [signoff/pending](signoff/pending) is setup. Runs t30 and t31 tried a fit
+`signoff run signoff/dcb.toml --record` on t33 ends in SIGNOFF OPEN: every
+check but slack passes, the drc decks and lvs included, and the only open
+item in [signoff/pending](signoff/pending) is setup
+(`runs/reports/t33_dcb_signoff_record.txt`). Runs t30 and t31 tried a fit
 of the estimate to the top's own wires, repeaters at their drivers and a
 pessimistic estimate in the ECO stage: the routed top came 0.68 ns closer
 before the ECO, but their ECO stages did not reach a result (design review
