@@ -131,7 +131,7 @@ else is installed.
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
 | `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the routed partition; `LAYER_RC_RUN` names the run in its header |
 
-`make ci` took 758 s on a clean clone of commit f40ae4f with an empty HOME,
+`make ci` took 599 s on a clean clone of commit ec24c72 with an empty HOME,
 on a machine busy with other runs. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
