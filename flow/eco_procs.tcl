@@ -1,7 +1,7 @@
-# Procedures of the ECO stages on a routed database (flow/eco_repair.tcl and
-# flow/dcb/eco_closure.tcl): parasitics as sign-off extracts them, the pins
-# near their electrical limits, and the legalization and rerouting of what an
-# ECO changed.
+# Procedures of the ECO stages on a routed database (flow/eco_repair.tcl,
+# flow/dcb/eco_closure.tcl and flow/dcb/eco_final.tcl): parasitics as sign-off
+# extracts them, the pins near their electrical limits, sizing on the worst
+# paths, and the legalization and rerouting of what an ECO changed.
 
 # Extraction rewrites the wires that it reads, and the router then stops on
 # them (DRT-1010), so it runs in a session of its own on a copy.
@@ -231,6 +231,19 @@ proc eco_reroute_opens {label step drc_report} {
   }
 }
 
+# Legalizes what changed since the snapshot, routes its nets again, reads
+# the extraction and routes again any net that it finds open (the top's ECO
+# stages; label and step name them in the log).
+proc eco_reroute_changes {before label step drc_report} {
+  eco_legalize $before
+  lassign [eco_release_wires $before] changed rerouted
+  puts "$label: $step, $changed new, moved or resized cells, $rerouted wires removed"
+  global_route -end_incremental
+  eco_route $label $drc_report
+  eco_parasitics
+  eco_reroute_opens $label $step $drc_report
+}
+
 # Output pins of cells of drive strength 1 or 2 (and partition pins) that
 # drive more than load_fF at the slow corner on a path within 0.05 ns of a
 # setup miss. Setup repair could size such cells up but not buffer their
@@ -255,4 +268,77 @@ proc weak_drivers {load_fF} {
     }
   }
   return $pins
+}
+
+# Larger drive strengths of a standard cell's own function, in rising order:
+# masters named like it with a higher _N suffix, left out if dont-use.
+proc larger_masters {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family strength]} { return {} }
+  set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${family}_(\\d+)\$" $name -> size] && $size > $strength && $name ni $dont_use} {
+        lappend found [list $size $name]
+      }
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+# The objective of sizing: the sum over the given endpoint pins of their
+# setup slack, each counted up to the margin.
+proc endpoint_score {endpoints margin} {
+  set score 0.0
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    set score [expr {$score + min($slack, $margin)}]
+  }
+  return $score
+}
+
+# Sizes up standard cells on the paths within margin ns of a setup miss, on
+# the parasitics as they are loaded (the extraction). Each cell on such a
+# path, in order from the worst path, tries each larger strength of its own
+# function and keeps the one that raises the paths' score the most, if it
+# lowers neither the worst setup slack nor the worst hold slack under
+# min(hold_floor, what it was). Only data path cells come up, since a path's
+# points start at its launching register. Returns the list of
+# {instance old new}.
+proc eco_size_paths {margin hold_floor} {
+  set endpoints {}
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    if {$end ni $endpoints} { lappend endpoints $end }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+      set cell [get_cells -of_objects $pin]
+      if {![dict exists $cells [get_full_name $cell]]} { dict set cells [get_full_name $cell] $cell }
+    }
+  }
+  set swaps {}
+  dict for {name cell} $cells {
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    set candidates [larger_masters $master]
+    if {![llength $candidates]} { continue }
+    set wns [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set best $master
+    set best_score [endpoint_score $endpoints $margin]
+    foreach candidate $candidates {
+      replace_cell $cell $candidate
+      set score [endpoint_score $endpoints $margin]
+      if {$score > $best_score + 1e-4 && [sta::worst_slack_cmd max] >= $wns - 1e-4 &&
+          [sta::worst_slack_cmd min] >= min($hold, $hold_floor)} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} { lappend swaps [list $name $master $best] }
+  }
+  return $swaps
 }

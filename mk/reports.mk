@@ -16,7 +16,7 @@ TOP_OUT ?= $(SIGNOFF_OUT)/dcb
 OPENROAD = openroad -exit -no_splash
 STA = sta -exit -no_splash
 
-.PHONY: reports flat-timing flat-timing-placed sram-paths floorplan-report \
+.PHONY: reports flat-timing flat-timing-kit flat-timing-placed sram-paths floorplan-report \
 	reports-fault flat-timing-fault sram-paths-fault floorplan-report-fault FORCE
 
 reports: flat-timing sram-paths floorplan-report
@@ -41,10 +41,17 @@ flat-timing: $(FLAT_SESSIONS)
 $(FLAT)/%/summary.csv: FORCE
 	mkdir -p $(@D)
 	rm -f $@
+	FLOW_HOME=$(FLOW_HOME) STDCELL_VIEWS=$(STDCELL_VIEWS) \
 	MODE=$(firstword $(subst /, ,$*)) CORNER=$(lastword $(subst /, ,$*)) CLOCKS=$(CLOCKS) OUT=$(@D) \
 		$(call flat_inputs,$(lastword $(subst /, ,$*))) \
 		$(STA) scripts/reports/flat_timing.tcl > $(@D)/sta.log 2>&1 || { tail -3 $(@D)/sta.log; exit 1; }
 	tail -1 $(@D)/sta.log
+
+# The same report with the kit's own standard-cell views (a later revision
+# than the flow's, which the flow and sign-off read), to show how far the
+# result depends on the revision. It stands for no sign-off.
+flat-timing-kit:
+	$(MAKE) -f mk/reports.mk flat-timing REPORTS=$(REPORTS)/kit_views STDCELL_VIEWS=kit
 
 # The same report before routing, on the placed databases with placement
 # parasitics and ideal clocks. It is an estimate and stands for no sign-off.

@@ -166,11 +166,15 @@ export PRE_FILLCELL_TCL = $(flow)/dcb/eco_closure.tcl
 export DCB_ECO_ROUNDS = 3
 
 # Last repairs on the routed and filled top (eco_final.tcl): the partitions'
-# clock tap nets routed again without the trunk's rule, and a buffer beside
-# each driver of a pin over its limit. The final stage drops FILL_CELLS, so
+# clock tap nets routed again without the trunk's rule, a buffer beside each
+# driver of a pin over its limit, and cells sized up on the worst paths. The final stage drops FILL_CELLS, so
 # the stage takes the fill cells under a name of its own.
 export PRE_FINAL_REPORT_TCL = $(flow)/dcb/eco_final.tcl
 # One pass took setup from -0.824 to -0.090 ns (run t33); a second found two
 # more small drivers and read -0.099 ns (run t34).
-export DCB_ECO_FINAL_PASSES = 1
+export DCB_ECO_FINAL_PASSES ?= 1
+# After the passes, cells on paths within this margin of a setup miss are
+# sized up on the extraction. Sizing alone on t33's extraction read +0.054 ns
+# at a margin of 0.05 and +0.119 ns at 0.2 (10 and 37 cells).
+export DCB_ECO_SIZE_MARGIN ?= 0.2
 export DCB_FILL_CELLS = $(FILL_CELLS)

@@ -105,12 +105,6 @@ for {set round 0} {$round < $rounds && ![eco_met]} {incr round} {
   global_connect
 
   # 4. legalize new and resized cells only, reroute their nets
-  eco_legalize $before
-  lassign [eco_release_wires $before] changed rerouted
-  puts "eco_closure: round $round, $changed new, moved or resized cells, $rerouted wires removed"
-  global_route -end_incremental
-  eco_route eco_closure $::env(REPORTS_DIR)/5_3_eco_closure_drc.rpt
-  eco_parasitics
-  eco_reroute_opens eco_closure "round $round" $::env(REPORTS_DIR)/5_3_eco_closure_drc.rpt
+  eco_reroute_changes $before eco_closure "round $round" $::env(REPORTS_DIR)/5_3_eco_closure_drc.rpt
   eco_report "after round $round"
 }

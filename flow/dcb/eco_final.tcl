@@ -18,6 +18,14 @@
 #      0.40 um wire that the ECO stage's routing drew into it touched the
 #      partition's obstruction on both sides of the pin (3 shorts at u_pair0,
 #      run t29);
+#   4. after the passes, cells on the paths within DCB_ECO_SIZE_MARGIN ns of
+#      a setup miss are sized up where that raises those paths' slack on the
+#      extraction (eco_size_paths in flow/eco_procs.tcl), and their nets are
+#      routed again. On t33's database the worst path of the top ran from
+#      the AXI request through the register file's read multiplexer, with a
+#      buf_4 on 283 fF and a chain of buf_4 repeaters to the bridge (setup
+#      -0.090 ns); sizing on the sign-off extraction alone read +0.119 ns
+#      with a margin of 0.2 ns, hold unchanged (37 cells).
 # The fill cells make way for the new cells and come back afterwards. The
 # stage fails on routing markers, antennas, unrouted or open nets, and on any
 # pin that stays over its limit; timing is reported and judged by sign-off.
@@ -76,14 +84,23 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 
   global_connect
 
-  eco_legalize $before
-  lassign [eco_release_wires $before] changed rerouted
-  puts "eco_final: pass $pass, [llength $nets] buffers inserted, $changed new or moved cells, $rerouted wires removed"
-  global_route -end_incremental
-  eco_route eco_final $::env(REPORTS_DIR)/6_eco_final_drc.rpt
-  eco_parasitics
-  eco_reroute_opens eco_final "pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: pass $pass, [llength $nets] buffers inserted"
+  eco_reroute_changes $before eco_final "pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after pass $pass"
+  report_electrical
+}
+
+# 4. sizing on the extraction
+set margin [expr {[info exists ::env(DCB_ECO_SIZE_MARGIN)] ? $::env(DCB_ECO_SIZE_MARGIN) : 0}]
+if {$margin > 0} {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set swaps [eco_size_paths $margin 0.03]
+  puts "eco_final: [llength $swaps] cells sized up on paths within $margin ns: $swaps"
+  puts "eco_final: after sizing, before routing"
+  report_electrical
+  eco_reroute_changes $before eco_final sizing $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: after sizing"
   report_electrical
 }
 

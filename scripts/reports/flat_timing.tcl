@@ -17,11 +17,24 @@ foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF} {
 file mkdir $out
 
 # libraries of the corner
-# The macros' fast view is characterized at -55 C, so it is found by process
-# and voltage alone.
+# The standard cells' view is the one that the flow and sign-off read, the
+# flow platform's (revision 0.1.3). The kit's own sg13g2_stdcell views are a
+# later revision (0.1.4), about 5% slower on the top's long paths; with
+# STDCELL_VIEWS=kit they are read instead (target flat-timing-kit). The
+# macros' views are the kit's, as in the flow; their fast view is
+# characterized at -55 C, so it is found by process and voltage alone.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set process_voltage [join [lrange [split $corner _] 0 1] _]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+set views flow
+if {[info exists ::env(STDCELL_VIEWS)] && $::env(STDCELL_VIEWS) ne ""} {
+  set views $::env(STDCELL_VIEWS)
+}
+switch -- $views {
+  flow { set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+  kit { set stdcell_dir $kit/sg13g2_stdcell/lib }
+  default { error "STDCELL_VIEWS is flow or kit, not $views" }
+}
+set libraries [list $stdcell_dir/sg13g2_stdcell_$corner.lib]
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   set views [glob -nocomplain $kit/sg13g2_sram/lib/${macro}_${process_voltage}_*.lib]
   if {[llength $views] != 1} {

@@ -11,8 +11,10 @@ set out $::env(OUT)
 file mkdir $out
 
 # slow corner, functional mode
+# the standard cells' view that the flow and sign-off read (the flow
+# platform's), the macros' views from the kit, as in the flow
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 if {![file isfile $::env(ODB)]} {
