@@ -302,11 +302,11 @@ proc endpoint_score {endpoints margin} {
 # the parasitics as they are loaded (the extraction). Each cell on such a
 # path, in order from the worst path, tries each larger strength of its own
 # function and keeps the one that raises the paths' score the most, if it
-# lowers neither the worst setup slack nor the worst hold slack under
-# min(hold_floor, what it was). Only data path cells come up, since a path's
+# lowers neither the worst setup slack nor the worst hold slack (both are
+# compared in the timer's own units). Only data path cells come up, since a path's
 # points start at its launching register. Returns the list of
 # {instance old new}.
-proc eco_size_paths {margin hold_floor} {
+proc eco_size_paths {margin} {
   set endpoints {}
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
@@ -332,7 +332,7 @@ proc eco_size_paths {margin hold_floor} {
       replace_cell $cell $candidate
       set score [endpoint_score $endpoints $margin]
       if {$score > $best_score + 1e-4 && [sta::worst_slack_cmd max] >= $wns - 1e-4 &&
-          [sta::worst_slack_cmd min] >= min($hold, $hold_floor)} {
+          [sta::worst_slack_cmd min] >= $hold} {
         set best $candidate
         set best_score $score
       }

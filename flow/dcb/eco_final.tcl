@@ -90,18 +90,15 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   report_electrical
 }
 
-# 4. sizing on the extraction, in rounds until the worst setup slack on the
-# extraction reaches DCB_ECO_SIZE_TARGET ns or DCB_ECO_SIZE_ROUNDS have run
+# 4. sizing on the extraction, in DCB_ECO_SIZE_ROUNDS rounds; each round
+# sizes only where that raises the paths within the margin, so a round that
+# finds nothing to gain changes nothing
 set margin [expr {[info exists ::env(DCB_ECO_SIZE_MARGIN)] ? $::env(DCB_ECO_SIZE_MARGIN) : 0}]
 set rounds [expr {[info exists ::env(DCB_ECO_SIZE_ROUNDS)] ? $::env(DCB_ECO_SIZE_ROUNDS) : 1}]
-set target [expr {[info exists ::env(DCB_ECO_SIZE_TARGET)] ? $::env(DCB_ECO_SIZE_TARGET) : 0}]
 for {set round 0} {$margin > 0 && $round < $rounds} {incr round} {
-  if {[sta::worst_slack_cmd max] >= $target} {
-    break
-  }
   set before [eco_snapshot]
   global_route -start_incremental
-  set swaps [eco_size_paths $margin 0.03]
+  set swaps [eco_size_paths $margin]
   puts "eco_final: sizing round $round, [llength $swaps] cells sized up on paths within $margin ns: $swaps"
   puts "eco_final: sizing round $round, before routing"
   report_electrical
