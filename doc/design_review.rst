@@ -421,3 +421,32 @@ D21 medium   Setup repair on the routed top stopped in its  Open. A run that goe
              reached one of its two pins (RSZ-0074 on       ended, for the sign-off runs' cores.
              ``u_bist_ctrl/_158_``, t31).
 === ======== ============================================== =============================================== ==============================
+
+Findings from run t35
+---------------------
+
+These came from sign-off and flat timing of run t33 and from run t35 (run
+record "Run t35").
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D22 high     No ECO stage sized cells on the extraction:    Fixed. The final ECO stage sizes up cells on    t35's sign-off (setup +0.046
+             the top's worst paths kept an ``sg13g2_buf_4`` paths within 0.2 ns of a setup miss where that  ns, SIGNOFF PASS); the flow's
+             on 283 fF and a chain of ``sg13g2_buf_4``      raises their slack on the extraction without    log of the stage (37 cells)
+             repeaters from the register file's read        lowering setup or hold elsewhere, and routes
+             multiplexer to ``u_reg_bridge`` (setup -0.090  their nets again (``eco_size_paths``).
+             ns, t33).
+D23 medium   Flat timing read the kit's standard-cell views Fixed in the report: flat timing and the SRAM   Flat timing of t33 with the
+             (revision 0.1.4), while the flow and sign-off  path report read the views that the flow and    platform's views equals the
+             read the flow platform's (0.1.3): t33 read     sign-off read. ``flat-timing-kit`` keeps the    top's sign-off (-0.090 ns, 3
+             -0.269 ns flat against -0.090 ns alone, and    other reading.                                  endpoints)
+             paths inside the partitions -0.16 ns against
+             +0.204 ns alone.
+D24 high     Against the kit's later views (revision 0.1.4) Open. Not tried: sign-off reads the platform's  ``flat-timing-kit`` on t35 and
+             the signed-off top and partitions miss setup   views, and the design is signed off against     p13 (run record)
+             by 0.268 ns on 50 endpoints (t35 and p13),     them.
+             ``u_normalizer/part0[24]`` worst, and
+             ``u_cordic/scale[4]`` -0.16 ns in each
+             partition; hold is met (+0.018 ns).
+=== ======== ============================================== =============================================== ==============================

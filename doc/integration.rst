@@ -13,13 +13,13 @@ specification (Hollyhock-DCB specification).
 Status
 ------
 
-The top level is not signed off. Its layout of run t33 (the final ECO stage
-on the routed top of run t29) misses setup by 0.090 ns at the slow corner on
-3 register reads into ``u_reg_bridge``; hold, electrical limits, routing,
-drc, lvs, clocks, antenna, parasitics, IR drop and the other checks of
-sign-off pass on it (Hollyhock-DCB README, Status). The top's views below
-come from that layout. The partition is signed off (SIGNOFF PASS on run p13,
-against the budgets derived per interface), and the top uses its views.
+Both levels are signed off: the top on run t35 (the final ECO stage, with
+sizing on the extraction, on the routed top of run t29; setup +0.046 ns,
+hold +0.049 ns) and the partition on run p13 (against the budgets derived per
+interface), whose views the top uses. The views below come from those
+layouts. Release 1.0 is not made: the rebuild of both levels from a clean
+clone (runs p14 and t38) is not yet signed off at the top (Hollyhock-DCB
+README, Status).
 
 Outline and pins
 ----------------
@@ -165,11 +165,11 @@ t9 and the routed partition of run p7, and given with its derivation in the
 specification (Hollyhock-DCB specification, Top-to-partition budgets). The
 partition's constraint files in this hand-off carry it, and the partition was
 signed off against it in runs p8, p12 and p13. Flat timing across both levels
-on runs t33 and p13 meets every path into and out of the partitions (setup
-+1.082 and +0.135 ns at the slow corner, hold +0.147 and +0.299 ns at the
-fast corner) and hold everywhere, and misses setup at the slow corner by
-0.269 ns, mostly inside the top and on two paths inside each partition
-(run record of p13 and t30).
+on runs t35 and p13 meets setup and hold in every mode and corner, every
+path into and out of the partitions included (setup +1.220 and +0.301 ns at
+the slow corner, hold +0.195 and +0.343 ns at the fast corner; run record
+"Runs t35 to t38 and p14"). With the kit's own later standard-cell views,
+which sign-off does not read, it misses setup by 0.268 ns.
 The partition budgets do not change the block's ports.
 
 Power
@@ -243,13 +243,13 @@ which it was written.
 ============== ========= ============== ======================== =============================== =======================
 view           level     corner         mode                     file                            made from
 ============== ========= ============== ======================== =============================== =======================
-GDS            top                                               ``dcb.gds``                     run t33, RTL of e09bbc5
-LEF abstract   top                                               ``dcb.lef``                     run t33, RTL of e09bbc5
-Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t33, RTL of e09bbc5
+GDS            top                                               ``dcb.gds``                     run t35, RTL of e09bbc5
+LEF abstract   top                                               ``dcb.lef``                     run t35, RTL of e09bbc5
+Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t35, RTL of e09bbc5
                          fast                                    ``dcb_typ.lib``,
                                                                  ``dcb_fast.lib``
-netlist        top                                               ``dcb.v``                       run t33, RTL of e09bbc5
-SPEF           top       nominal                                 ``dcb.spef``                    run t33, RTL of e09bbc5
+netlist        top                                               ``dcb.v``                       run t35, RTL of e09bbc5
+SPEF           top       nominal                                 ``dcb.spef``                    run t35, RTL of e09bbc5
 SDC            top                      func, shift, capture,    ``dcb_func.sdc`` and one        constraints at the
                                         bist                     for each other mode             hand-off commit
 GDS            partition                                         ``branch_pair.gds``             run p13, RTL of ff77229
@@ -266,9 +266,9 @@ SDC            partition                func, shift, capture,    ``branch_pair_f
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAM views at -55 C). The views in the table were
 written by ``make branch_pair-views`` and ``make dcb-views`` from the final
-databases of runs p13 and t33. The top's routed database of runs t28 and
-t29 was built against the partition's views of p12; its final ECO stage
-(t33) and its sign-off read those of p13 (p13 adds hold cells inside the
+databases of runs p13 and t35. The top's routed database of runs t28 and
+t29 was built against the partition's views of p12; its final ECO stages
+(t33, t35) and its sign-off read those of p13 (p13 adds hold cells inside the
 partition; its abstract is p12's). Each manifest names the commit at which its views
 were written.
 

@@ -1252,7 +1252,12 @@ over 60 fF on a path within 0.05 ns of a setup miss, routes the partitions'
 clock tap nets again without the trunk's non-default rule (the 0.30 um
 partition pin takes no 0.40 um wire without touching the obstruction beside
 it), and routes again the nets that the extraction finds open. On t29's
-database it took setup from -0.824 to -0.090 ns (run t33).
+database it took setup from -0.824 to -0.090 ns (run t33). After its buffer
+pass, the stage sizes cells up in two rounds on the paths within 0.2 ns of a
+setup miss, judged on the extraction, and routes their nets again: on t33's
+database one round took setup to +0.046 ns (run t35, the first SIGNOFF PASS
+of the top), and on the rebuild from synthesis two rounds took it from
+-0.125 to +0.080 ns (run t38); a third round made it worse (t37).
 
 A fit to the routed top's own wires (0.23 against 0.15 pF/mm on Metal4 at
 the slow corner), repeaters over the partitions sent to their drivers' side,

@@ -1,9 +1,9 @@
 Hollyhock-DCB test description
 ==============================
 
-The design is not yet signed off, because the sign-off of the top level is
-still open on run t33, which misses setup by 0.090 ns (Hollyhock-DCB README,
-Status).
+The partition is signed off (runs p13 and p14) and the top on run t35
+(SIGNOFF PASS); the top of the rebuild from a clean clone (run t38) is not yet
+signed off (Hollyhock-DCB README, Status).
 
 Hollyhock-DCB is tested through full scan and a memory BIST. Every flop of
 both levels is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or ``_2``) on one of
@@ -13,7 +13,7 @@ keeps one fail bit per macro, which software reads over the AXI4-Lite port.
 The test pins are on the south edge (Top-level pin order, South edge).
 Chain contents and positions below are read from the final netlists and DEF
 files of run t9 (top) and run p7 (partition); the netlist simulations below
-were run again on the final netlists of runs t33 (top) and p13 (partition),
+were run again on the final netlists of runs t35 (top) and p13 (partition),
 where every chain has the same length.
 
 Test modes
@@ -206,7 +206,7 @@ bit    partition  macro M          instance                         cell        
 The macros sit at the same place in every partition. The partitions' lower
 left corners are at x = 60 um and y = 2,917.74 um (``u_pair0``), 1,952.16 um
 (``u_pair1``), 986.16 um (``u_pair2``) and 20.16 um (``u_pair3``) on the die
-of run t33, all in R0.
+of run t35, all in R0.
 
 ============ ========================= ============
 macro        lower left in the         orientation
@@ -272,7 +272,7 @@ BIST). Measured from the start write to the read of ``BISTSTA`` that returns
 ``DONE``, which adds the AXI latency and the polling interval, a run took
 5,148 cycles in the RTL testbench (commit 3e4a13e) and 5,142 cycles on the
 final netlists of runs t9 and p7, and again of runs t29 and p12 and of
-runs t33 and p13.
+runs t33 and p13, and of runs t35 and p13.
 
 Register map
 ------------
@@ -319,7 +319,7 @@ Netlist simulations
 -------------------
 
 Scan shift and BIST were simulated on the final netlist of the top of run
-t33 with the signed-off netlist of the partition of run p13 in all four
+t35 with the signed-off netlist of the partition of run p13 in all four
 instances (``make netlist-sim``, Verification, Netlist simulations). The
 simulations use two-state cell models without delays, and the SRAMs are the
 testbench's models. Each has a bad-input run that must fail.
@@ -346,9 +346,10 @@ The following was not run:
 * Capture is not simulated, and no ATPG patterns or fault coverage exist
   yet.
 * No simulation carries timing. Sign-off of each level alone meets hold in
-  every mode, shift included, at every corner (runs p13 and t33); flat
-  timing across both levels is in the run record of p13 and t30.
+  every mode, shift included, at every corner (runs p13 and t35); flat
+  timing across both levels meets setup and hold in every mode and corner
+  (run record "Runs t35 to t38 and p14").
 * The simulations read the netlists only, so the layout's faults do not
-  enter them; sign-off's drc, lvs and routing checks pass on t33.
+  enter them; sign-off's drc, lvs and routing checks pass on t35.
 * BIST was run on the testbench's SRAM models, not on models of the
   kit's macros, and only at the functional clock period with zero delays.

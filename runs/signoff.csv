@@ -17,16 +17,16 @@ branch_pair,wire_length_um,1.70362e+06
 dcb,bench_bist_cycles,5148
 dcb,bench_fixed_latency_cycles,27
 dcb,bench_output_interval_cycles,4
-dcb,cell_area_um2,552383
+dcb,cell_area_um2,552742
 dcb,core_area_um2,7.73884e+06
 dcb,die_area_um2,7.76132e+06
 dcb,excepted_endpoints,16
 dcb,exceptions,11
-dcb,hold_slack_ns,0.051184
+dcb,hold_slack_ns,0.049209
 dcb,max_delays_ns,2
 dcb,period_ns,8.68
-dcb,power_mw,199.531
-dcb,setup_slack_ns,-0.090384
+dcb,power_mw,199.534
+dcb,setup_slack_ns,0.046125
 dcb,synth_cells,25531
 dcb,timed_endpoints,36806
-dcb,wire_length_um,3.25422e+06
+dcb,wire_length_um,3.25447e+06
