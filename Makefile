@@ -3,6 +3,8 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 PARTITION_RESULTS = build/branch_pair/results/ihp-sg13g2/branch_pair/base
 TOP_RESULTS = build/dcb/results/ihp-sg13g2/dcb/base
+PARTITION_LOGS = build/branch_pair/logs/ihp-sg13g2/branch_pair/base
+TOP_LOGS = build/dcb/logs/ihp-sg13g2/dcb/base
 
 branch_pair_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/branch_pair/config.mk WORK_HOME=$(CURDIR)/build/branch_pair
 dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR)/build/dcb
@@ -77,12 +79,29 @@ branch_pair-final:
 	if [ "$$(cat $(PARTITION_RESULTS)/eco_repair.sha256 2>/dev/null)" != "$$sum" ]; then \
 	  rm -f $(PARTITION_RESULTS)/5_3_fillcell.odb; mkdir -p $(PARTITION_RESULTS); echo "$$sum" > $(PARTITION_RESULTS)/eco_repair.sha256; \
 	fi
-	$(branch_pair_flow) finish
+	$(branch_pair_flow) $(CURDIR)/$(PARTITION_LOGS)/6_report.log $(CURDIR)/$(PARTITION_RESULTS)/6_final.sdc
+	$(call stream_gds,$(branch_pair_flow),$(PARTITION_RESULTS))
 
 # the top is built against the partition's routed views
 dcb-final: branch_pair-final
 	$(MAKE) branch_pair-views
-	$(dcb_flow) finish
+	$(dcb_flow) $(CURDIR)/$(TOP_LOGS)/6_report.log $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
+	$(call stream_gds,$(dcb_flow),$(TOP_RESULTS))
+
+# The flow's finish target streams the GDS at every call, since its rule
+# depends on a check that is no file. A call after the partition's sign-off
+# thus gave the top a partition GDS that the sign-off had not read. Here a
+# level's GDS is streamed only when the content of what it is made from
+# changes: the final DEF and the GDS files that the stream merges (the
+# partition's among the top's). The stamp is written after the stream.
+define stream_gds
+	sum=$$( { cat $(2)/6_final.def; $(1) --no-print-directory -s print-GDSOAS_FILES | sed 's/^GDSOAS_FILES: //' | xargs cat; } | sha256sum ); \
+	if [ -f $(2)/6_final.gds ] && [ "$$(cat $(2)/gds_inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(2)/6_final.gds: the DEF and the merged GDS files are unchanged, so it is not streamed again"; \
+	else \
+	  rm -f $(2)/gds_inputs.sha256 $(2)/6_final.gds && $(1) do-gds && echo "$$sum" > $(2)/gds_inputs.sha256; \
+	fi
+endef
 
 # both levels to GDS, their views, the sign-off runs and the project's own
 # checks on the final netlists. Every step runs, and make fails if one did.
