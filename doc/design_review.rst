@@ -450,3 +450,34 @@ D24 high     Against the kit's later views (revision 0.1.4) Open. Not tried: sig
              ``u_cordic/scale[4]`` -0.16 ns in each
              partition; hold is met (+0.018 ns).
 === ======== ============================================== =============================================== ==============================
+
+Findings from the release runs
+------------------------------
+
+These came from the sign-off of run t38, the make that preceded it and a
+second rebuild from a clean clone (run record "Release 1.0").
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D25 high     A make of the top after the partition's        Fixed (commit 88b43dd). ``make                  ``make signoff`` in the clean
+             sign-off gave the top a partition GDS that no  branch_pair-final`` and ``dcb-final`` run the   clone at 88b43dd (both GDS
+             sign-off had judged: the flow's ``finish``     flow to its report and stream a level's GDS     streamed once, then both
+             target streams the GDS at every call, since    only when its final DEF or the GDS files that   levels signed off); a second
+             its rule depends on a check that is no file,   the stream merges change, by a checksum stamp   ``make dcb-final`` after the
+             and t38's sign-off ended lvs in ERROR          written after the stream.                       sign-offs streamed nothing
+             ("nothing shows that this macro is clean").                                                    (run record)
+D26 high     A second rebuild from a clean clone of 88b43dd Open. Not in the flow. A probe on the second    The second clone's log, and a
+             did not reach GDS: the top's detailed routing  rebuild's global route set the north strip's    probe that repeated the stage
+             stopped in its second round of antenna repair  fence to inclusive before detailed routing (run with the error caught and read
+             on a diode it could not legalise (DPL-0036,    record "Release 1.0", which gives its result).  the diode's place and net (run
+             ``ANTENNA_594``). The diode, on the net from   Release 1.0 stands for the layout that was      record)
+             ``u_valid_check`` to the scan input of         signed off.
+             ``u_bist_ctrl/address[4]``, lies in the north
+             strip's exclusive fence and joins no group;
+             the nearest rows outside are 796 sites away.
+             The flow's clock tree does not repeat exactly,
+             so a rebuild gives another layout (the
+             partition's placement repeated byte for byte,
+             its tree did not).
+=== ======== ============================================== =============================================== ==============================

@@ -13,13 +13,11 @@ specification (Hollyhock-DCB specification).
 Status
 ------
 
-Both levels are signed off: the top on run t35 (the final ECO stage, with
-sizing on the extraction, on the routed top of run t29; setup +0.046 ns,
-hold +0.049 ns) and the partition on run p13 (against the budgets derived per
-interface), whose views the top uses. The views below come from those
-layouts. Release 1.0 is not made: the rebuild of both levels from a clean
-clone (runs p14 and t38) is not yet signed off at the top (Hollyhock-DCB
-README, Status).
+Both levels are signed off, and release 1.0 is made (Hollyhock-DCB release
+1.0): the partition of run p14 and the top of run t38, built from a clean
+clone and signed off at commit 88b43dd, each with its ``--release`` run
+passing. The views below come from those layouts. A rebuild does not repeat
+them exactly (Hollyhock-DCB design review, D26).
 
 Outline and pins
 ----------------
@@ -164,12 +162,13 @@ four partitions. The set is derived per interface from the routed top of run
 t9 and the routed partition of run p7, and given with its derivation in the
 specification (Hollyhock-DCB specification, Top-to-partition budgets). The
 partition's constraint files in this hand-off carry it, and the partition was
-signed off against it in runs p8, p12 and p13. Flat timing across both levels
-on runs t35 and p13 meets setup and hold in every mode and corner, every
-path into and out of the partitions included (setup +1.220 and +0.301 ns at
-the slow corner, hold +0.195 and +0.343 ns at the fast corner; run record
-"Runs t35 to t38 and p14"). With the kit's own later standard-cell views,
-which sign-off does not read, it misses setup by 0.268 ns.
+signed off against it in runs p8, p12, p13 and p14. Flat timing across both
+levels on runs t38 and p14 (release 1.0) meets setup and hold in every mode
+and corner, every path into and out of the partitions included (into them
+setup +1.019 ns at the slow corner and hold +0.068 ns at the fast corner,
+out of them +0.207 ns and +0.369 ns; run record "Release 1.0"). With the
+kit's own later standard-cell views, which sign-off does not read, it missed
+setup by 0.268 ns on runs t35 and p13.
 The partition budgets do not change the block's ports.
 
 Power
@@ -203,10 +202,9 @@ with the power of the same run.
 =========== ======= =============== ============================================ =====
 level       share   limit at 1.20 V measured                                     run
 =========== ======= =============== ============================================ =====
-partition   1.0%    12.0 mV         VDD 0.61 mV (0.05%), VSS 0.70 mV (0.06%)     p13
-                                    at 41.5 mW
-top         2.0%    24.0 mV         VDD 3.02 mV (0.25%), VSS 2.69 mV (0.22%)     t33
-                                    at 199.5 mW for the die
+partition   1.0%    12.0 mV         worst rail 0.69 mV (0.06%) at 41.5 mW        p14
+top         2.0%    24.0 mV         worst rail 3.58 mV (0.30%) at 199.6 mW for   t38
+                                    the die
 =========== ======= =============== ============================================ =====
 
 Sign-off feeds each net over its pins, and the top's pins cover the TopMetal2
@@ -243,34 +241,32 @@ which it was written.
 ============== ========= ============== ======================== =============================== =======================
 view           level     corner         mode                     file                            made from
 ============== ========= ============== ======================== =============================== =======================
-GDS            top                                               ``dcb.gds``                     run t35, RTL of e09bbc5
-LEF abstract   top                                               ``dcb.lef``                     run t35, RTL of e09bbc5
-Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t35, RTL of e09bbc5
+GDS            top                                               ``dcb.gds``                     run t38, RTL of e09bbc5
+LEF abstract   top                                               ``dcb.lef``                     run t38, RTL of e09bbc5
+Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t38, RTL of e09bbc5
                          fast                                    ``dcb_typ.lib``,
                                                                  ``dcb_fast.lib``
-netlist        top                                               ``dcb.v``                       run t35, RTL of e09bbc5
-SPEF           top       nominal                                 ``dcb.spef``                    run t35, RTL of e09bbc5
+netlist        top                                               ``dcb.v``                       run t38, RTL of e09bbc5
+SPEF           top       nominal                                 ``dcb.spef``                    run t38, RTL of e09bbc5
 SDC            top                      func, shift, capture,    ``dcb_func.sdc`` and one        constraints at the
                                         bist                     for each other mode             hand-off commit
-GDS            partition                                         ``branch_pair.gds``             run p13, RTL of ff77229
-LEF abstract   partition                                         ``branch_pair.lef``             run p13
-Liberty        partition slow, typ,     functional               ``branch_pair_slow.lib``,       run p13
+GDS            partition                                         ``branch_pair.gds``             run p14, RTL of ff77229
+LEF abstract   partition                                         ``branch_pair.lef``             run p14
+Liberty        partition slow, typ,     functional               ``branch_pair_slow.lib``,       run p14
                          fast                                    ``branch_pair_typ.lib``,
                                                                  ``branch_pair_fast.lib``
-netlist        partition                                         ``branch_pair.v``               run p13
-SPEF           partition nominal                                 ``branch_pair.spef``            run p13
+netlist        partition                                         ``branch_pair.v``               run p14
+SPEF           partition nominal                                 ``branch_pair.spef``            run p14
 SDC            partition                func, shift, capture,    ``branch_pair_func.sdc`` and    constraints at the
                                         bist                     one for each other mode         hand-off commit
 ============== ========= ============== ======================== =============================== =======================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAM views at -55 C). The views in the table were
-written by ``make branch_pair-views`` and ``make dcb-views`` from the final
-databases of runs p13 and t35. The top's routed database of runs t28 and
-t29 was built against the partition's views of p12; its final ECO stages
-(t33, t35) and its sign-off read those of p13 (p13 adds hold cells inside the
-partition; its abstract is p12's). Each manifest names the commit at which its views
-were written.
+written by ``make branch_pair-views`` and ``make dcb-views`` (inside ``make
+signoff``) from the final databases of runs p14 and t38 in the clone that
+built them; the top's flow read p14's views from its floorplan on. Each
+manifest names the commit at which its views were written.
 
 * The top's GDS contains the partitions, the SRAM macros and the standard
   cells. The netlists are hierarchical, and ``dcb.v`` instantiates

@@ -1257,7 +1257,8 @@ pass, the stage sizes cells up in two rounds on the paths within 0.2 ns of a
 setup miss, judged on the extraction, and routes their nets again: on t33's
 database one round took setup to +0.046 ns (run t35, the first SIGNOFF PASS
 of the top), and on the rebuild from synthesis two rounds took it from
--0.125 to +0.080 ns (run t38); a third round made it worse (t37).
+-0.125 to +0.080 ns (run t38, signed off for release 1.0); a third round made
+it worse (t37).
 
 A fit to the routed top's own wires (0.23 against 0.15 pF/mm on Metal4 at
 the slow corner), repeaters over the partitions sent to their drivers' side,

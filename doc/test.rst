@@ -1,9 +1,8 @@
 Hollyhock-DCB test description
 ==============================
 
-The partition is signed off (runs p13 and p14) and the top on run t35
-(SIGNOFF PASS); the top of the rebuild from a clean clone (run t38) is not yet
-signed off (Hollyhock-DCB README, Status).
+Both levels are signed off, and release 1.0 is made from runs p14
+(partition) and t38 (top) (Hollyhock-DCB release 1.0).
 
 Hollyhock-DCB is tested through full scan and a memory BIST. Every flop of
 both levels is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or ``_2``) on one of
@@ -14,7 +13,7 @@ The test pins are on the south edge (Top-level pin order, South edge).
 Chain contents and positions below are read from the final netlists and DEF
 files of run t9 (top) and run p7 (partition); the netlist simulations below
 were run again on the final netlists of runs t35 (top) and p13 (partition),
-where every chain has the same length.
+and of release 1.0's runs t38 and p14, where every chain has the same length.
 
 Test modes
 ----------
@@ -272,7 +271,8 @@ BIST). Measured from the start write to the read of ``BISTSTA`` that returns
 ``DONE``, which adds the AXI latency and the polling interval, a run took
 5,148 cycles in the RTL testbench (commit 3e4a13e) and 5,142 cycles on the
 final netlists of runs t9 and p7, and again of runs t29 and p12 and of
-runs t33 and p13, and of runs t35 and p13.
+runs t33 and p13, of runs t35 and p13, and of runs t38 and p14 (release
+1.0).
 
 Register map
 ------------
@@ -319,8 +319,8 @@ Netlist simulations
 -------------------
 
 Scan shift and BIST were simulated on the final netlist of the top of run
-t35 with the signed-off netlist of the partition of run p13 in all four
-instances (``make netlist-sim``, Verification, Netlist simulations). The
+t38 with the signed-off netlist of the partition of run p14 in all four
+instances (release 1.0; before that on t35 with p13) (``make netlist-sim``, Verification, Netlist simulations). The
 simulations use two-state cell models without delays, and the SRAMs are the
 testbench's models. Each has a bad-input run that must fail.
 
@@ -346,10 +346,10 @@ The following was not run:
 * Capture is not simulated, and no ATPG patterns or fault coverage exist
   yet.
 * No simulation carries timing. Sign-off of each level alone meets hold in
-  every mode, shift included, at every corner (runs p13 and t35); flat
+  every mode, shift included, at every corner (runs p14 and t38); flat
   timing across both levels meets setup and hold in every mode and corner
-  (run record "Runs t35 to t38 and p14").
+  (run record "Release 1.0").
 * The simulations read the netlists only, so the layout's faults do not
-  enter them; sign-off's drc, lvs and routing checks pass on t35.
+  enter them; sign-off's drc, lvs and routing checks pass on p14 and t38.
 * BIST was run on the testbench's SRAM models, not on models of the
   kit's macros, and only at the functional clock period with zero delays.

@@ -61,7 +61,9 @@ t32,dcb,t29's filled database with the final ECO stage (limits and tap nets only
 t33,dcb,7c98a68 (t29's filled database with the final ECO stage) on p13's views,6_final,-0.090,-0.140,0.051,0 (t28),0,25531,552380,"55 buffers on the extraction; sign-off: everything passes but setup (3 endpoints), drc and lvs included (runs/p13_t30_top_fit_and_driver_side.rst)"
 t34,dcb,t33's stage with a second pass,6_final,-0.099,-0.152,0.051,,0,25531,,"second pass found 2 small drivers and read worse than one pass; one pass kept (runs/p13_t30_top_fit_and_driver_side.rst)"
 t35,dcb,"3f9cf17 (t33's final database, the final stage's sizing step alone)",6_final,0.046,0.000,0.049,0 (t28),0,25531,552742,"37 cells sized up on the extraction; sign-off: SIGNOFF PASS, drc and lvs included; flat timing met in every mode and corner (runs/t35_sizing_on_extraction.rst)"
-p14,branch_pair,"0e5a471, 3f9cf17 from the fill stage (make signoff from a clean clone, NUM_CORES=8)",6_final,0.272,0.00,0.065,0,0,35634,596776,rebuilt from synthesis; SIGNOFF PASS and --release PASS (runs/t35_sizing_on_extraction.rst)
+p14,branch_pair,"0e5a471, 3f9cf17 from the fill stage (make signoff from a clean clone, NUM_CORES=8)",6_final,0.272,0.00,0.065,0,0,35634,596776,"rebuilt from synthesis; SIGNOFF PASS and --release PASS, again at 88b43dd on the GDS that the top reads: release 1.0 (runs/t35_sizing_on_extraction.rst, runs/release_1_0.rst)"
 t36,dcb,"3f9cf17 (make signoff from a clean clone, NUM_CORES=8) on p14's views",6_final (flow only),-0.041,-0.041,0.042,0,0,25531,,"rebuilt from synthesis; ECO rounds to -0.619 ns, final stage with one sizing round; make stopped (runs/t35_sizing_on_extraction.rst)"
 t37,dcb,"9d5a775 (t36's filled database, final stage again)",6_report (failed),-0.067,,0.041,,0,25531,,"three sizing rounds: +0.080 ns after the second, -0.067 ns after the third with a flop's output at 601 of 600 fF; the stage stopped on the limit (runs/t35_sizing_on_extraction.rst)"
-t38,dcb,"571068c (t36's filled database, final stage again)",6_final,0.080,0.000,0.010,0,0,25531,,"two sizing rounds; sign-off: slack and 25 other checks pass, lvs ERROR (partition GDS streamed again after p14's sign-off), stopped in drc; flat timing met (runs/t35_sizing_on_extraction.rst)"
+t38,dcb,"571068c (t36's filled database, final stage again)",6_final,0.080,0.000,0.010,0,0,25531,553990,"two sizing rounds; sign-off at 88b43dd after the partition's: SIGNOFF PASS (drc and lvs included) and --release PASS, release 1.0; flat timing met (runs/release_1_0.rst)"
+p15,branch_pair,88b43dd (make dcb-final NUM_CORES=8 from a second clean clone),6_final (flow only),,,,0,0,35634,,"placement identical to p14's; clock tree and every later database differ; not signed off (runs/release_1_0.rst)"
+t39,dcb,"88b43dd (the same make) on p15's views",5_2_route (failed),,,,0,,25531,,"detailed routing stopped in the second antenna repair round: DPL-0036 on a diode inside the north strip's fence (runs/release_1_0.rst, design review D26)"

@@ -1,0 +1,128 @@
+Release 1.0: runs p14 and t38 signed off, and a second rebuild
+==============================================================
+
+Cause
+-----
+
+Run t38's sign-off (run record "Runs t35 to t38 and p14") ended lvs in
+ERROR for ``branch_pair``: "nothing shows that this macro is clean". The
+make that ran the top's final stage again had also run the partition's
+``finish`` target, which streamed the partition's GDS again after p14's
+sign-off. The flow's rule for the merged GDS depends on ``check-klayout``,
+a target that is no file, so every call of ``finish`` streams the GDS
+anew; the new file has new dates and is not the one that sign-off judged
+(design review D25).
+
+Fix
+---
+
+Commit 88b43dd: ``make branch_pair-final`` and ``dcb-final`` run the flow to
+its report (``6_report.log`` and ``6_final.sdc``) and stream a level's GDS
+only when the checksum of its final DEF and of the GDS files that the stream
+merges (the platform's cells, the SRAMs, and at the top the partition's GDS)
+differs from the stamp ``gds_inputs.sha256`` that the last stream wrote.
+
+Runs
+----
+
+In the clean clone of the earlier rebuild (p14, t38), at commit 88b43dd,
+with ``NUM_CORES=8``, one run after the other:
+
+======================== ======================================================== ============================================
+verdict                  report                                                   run
+======================== ======================================================== ============================================
+--                       the make's log (not committed)                           ``make signoff``: both levels' flows up to
+                                                                                  date, both GDS streamed once (no stamp yet),
+                                                                                  views kept (inputs unchanged)
+SIGNOFF PASS (30 checks) ``runs/reports/p14_branch_pair_signoff_88b43dd.txt``     its ``signoff run signoff/branch_pair.toml``
+SIGNOFF PASS (31 checks) ``runs/reports/t38_dcb_signoff.txt``                     its ``signoff run signoff/dcb.toml``
+all pass                 ``runs/reports/t38_netlist_sim_and_reports_88b43dd.txt`` its ``make -k netlist-sim reports``
+SIGNOFF PASS             ``runs/reports/p14_branch_pair_release_88b43dd.txt``     ``signoff run signoff/branch_pair.toml
+                                                                                  --release``
+SIGNOFF PASS             ``runs/reports/t38_dcb_release.txt``                     ``signoff run signoff/dcb.toml --release``
+no stream                the make's output: "the DEF and the merged GDS files are ``make dcb-final`` once more
+                         unchanged, so it is not streamed again" at both levels;
+                         both GDS files' checksums unchanged
+======================== ======================================================== ============================================
+
+The partition's release run ran beside the top's plain sign-off, and the
+top's release run after it, beside the netlist simulations and reports; no
+two drc runs of the top overlapped (two at once had exceeded the machine's
+memory, run record "Runs t35 to t38 and p14"). The guard's own fault was
+run in the second clone: with a wrong stamp, ``make branch_pair-final`` streamed the partition's GDS
+again and wrote the right stamp.
+
+Sign-off figures:
+
+================================ ============== ==============
+figure (sign-off)                p14            t38
+================================ ============== ==============
+setup, slow corner               +0.272 ns      +0.080 ns
+hold, every mode and corner      +0.065 ns      +0.010 ns
+cell area                        596,776 um²    553,990 um²
+wire length                      1.705 m        3.249 m
+power, typical corner            41.5 mW        199.6 mW
+timed endpoints                  42,280         36,810
+drc (all decks), lvs             pass           pass
+================================ ============== ==============
+
+The project's own checks on the netlists and extractions of that sign-off:
+all 16 chains shift (1,095 x 12 in the partitions; 843, 843, 843 and 844 at
+the top), the four-state reset simulation passes, BIST passes all 20 macros
+in 5,142 cycles, and each bad input fails. Flat timing across both levels
+meets setup and hold in every mode and corner: setup +0.080 ns (slow corner),
+hold +0.010 ns (fast corner); into the
+partitions setup +1.019 ns and hold +0.068 ns, out of them +0.207 ns and
++0.369 ns. Every SRAM path keeps at least 0.2 ns (worst +0.945 ns, macro to
+flop). Partition utilization 52.8%; 796 delay cells and 18 hold buffers in
+the partition.
+
+The top's hold at sign-off, +0.010 ns, is smaller than t35's +0.049 ns; it
+is met, and flat timing reads the same figure.
+
+A second rebuild at 88b43dd
+---------------------------
+
+``make dcb-final NUM_CORES=8`` ran in a second fresh clone of 88b43dd, to
+see whether the flow repeats the layout. It does not:
+
+- The partition's placement (``3_place.odb``) was identical, byte for byte,
+  to p14's; the clock tree was not (average sink wire 108.37 um against
+  108.26 um in the tree builder's log, 39,915.8 against 39,885.6 um of
+  legalization displacement after it), and every later database differs.
+  The partition was not signed off in this clone.
+- The top ran from synthesis on that partition's views, and its detailed
+  routing stopped after 25 minutes in the flow's second round of antenna
+  repair::
+
+      [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+      [INFO DPL-0035]  ANTENNA_594
+      [ERROR DPL-0036] Detailed placement failed.
+      Error: detail_route.tcl, 71 DPL-0036
+
+  A probe that ran the same stage on the saved global route with the error
+  caught (same eight threads) repeated the failure and read the database:
+  ``ANTENNA_594`` protects ``u_valid_check/step_count[28]``, whose net runs
+  from the east column to the scan input of ``u_bist_ctrl/address[4]`` in the
+  north strip, at (1,198.56, 3,855.60) um. The diode belongs to no group and
+  lies inside the north strip's exclusive fence, which spans the core's
+  width above ``u_pair0``; the nearest rows outside the fence are in the east
+  column, 382 um (796 sites) east, beyond the legaliser's reach of 500 sites.
+  The ECO stages join their new cells to a fence (``flow/join_fences.tcl``),
+  but the antenna repair inside the router's stage places its diodes itself
+  and has no hook before it (design review D26).
+
+A release therefore stands for the layout that was signed off, not for
+whatever a rebuild gives.
+
+A probe that sets the north strip's fence to inclusive before detailed
+routing, so that other cells may be legalised inside it, was started on the
+same global route; its result is not in this record yet.
+
+Not done
+--------
+
+- The fix for D26 is not in the flow, and the second rebuild did not reach
+  GDS or sign-off.
+- Flat timing against the kit's own standard-cell views (D24) was not run
+  on p14 and t38.

@@ -20,41 +20,35 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The top level `dcb` signs off on run t35 and the partition `branch_pair` on
-runs p13 and p14. Release 1.0 is not made: the top of the rebuild from a
-clean clone (run t38) is not yet signed off, and no top release run has
-ended.
+Both levels are signed off, and release 1.0 is made
+([doc/release.rst](doc/release.rst)): the partition `branch_pair` of run
+p14 and the top `dcb` of run t38, both built by `make signoff NUM_CORES=8`
+from a clean clone (the top's final stage run again from its saved input
+after two changes to that stage alone) and signed off at commit 88b43dd.
 
-* Top, run t35: `signoff run signoff/dcb.toml --record` ends in SIGNOFF PASS,
-  30 checks passed, drc (all decks) and lvs included, setup +0.046 ns, hold
-  +0.049 ns (`runs/reports/t35_dcb_signoff_record.txt`).
-  [signoff/pending](signoff/pending) is empty. t35 is t33's database (t29's
-  routed top with the final ECO stage) given to the final stage again, which
-  now sizes cells up on the extraction on the paths within 0.2 ns of a setup
-  miss and routes their nets again (`flow/dcb/eco_final.tcl`, design review
-  D22): 37 cells took setup from -0.090 to +0.046 ns.
-* Partition, run p13: SIGNOFF PASS (setup +0.204 ns, hold +0.067 ns) and its
-  release run passes (`runs/reports/p13_branch_pair_signoff.txt`,
-  `p13_branch_pair_release.txt`).
-* Rebuild from a clean clone (`make signoff NUM_CORES=8`): the partition, run
-  p14, signs off from synthesis with setup +0.272 ns and hold +0.065 ns, and
-  its `--release` run passes too (`runs/reports/p14_branch_pair_signoff.txt`,
-  `p14_branch_pair_release.txt`). The top, run t38, was routed with no
-  overflow and no violation; its final stage was run again from its saved
-  input after the sizing rounds were set to two (a third made it worse, run
-  t37). Its sign-off passed 26 checks, slack (72 of 72), electrical, routing,
-  clocks, antenna and ir among them, and ended lvs in ERROR: a later make of
-  the top had streamed the partition's GDS again (the same layout with new
-  dates) after p14's sign-off, so sign-off found no sign-off of that GDS. It
-  was stopped in drc for the end of the session
-  (`runs/reports/t38_dcb_signoff_partial.txt`). A `--release` run of t38
-  beside it was killed by the machine's memory limit during drc. On t38 and
-  p14 the netlist simulations pass and flat timing meets setup (+0.080 ns)
-  and hold (+0.010 ns) in every mode and corner
-  (`runs/reports/t38_netlist_sim_and_flat_timing.txt`).
+* Partition, run p14: SIGNOFF PASS (30 checks; setup +0.272 ns, hold
+  +0.065 ns) and `--release` SIGNOFF PASS
+  (`runs/reports/p14_branch_pair_signoff_88b43dd.txt`,
+  `p14_branch_pair_release_88b43dd.txt`).
+* Top, run t38: SIGNOFF PASS (31 checks, drc with all decks and lvs
+  included; setup +0.080 ns, hold +0.010 ns) and `--release` SIGNOFF PASS
+  (`runs/reports/t38_dcb_signoff.txt`, `t38_dcb_release.txt`).
+  [signoff/pending](signoff/pending) is empty.
+* The project's own checks on those netlists pass: scan shift through all
+  16 chains, the four-state reset simulation, memory BIST over all 20
+  macros, flat timing across both levels in every mode and corner, the SRAM
+  path report and the utilization, channel and hold-cell report
+  (`runs/reports/t38_netlist_sim_and_reports_88b43dd.txt`).
+* A second rebuild from a clean clone of 88b43dd did not reach GDS: the
+  flow's clock tree does not repeat exactly, and on the new layout the top's
+  detailed routing stopped on an antenna diode that it could not legalise
+  inside the north strip's fence (design review D26). So `make signoff` from
+  a clean checkout is not shown to give this layout again, nor to sign off.
+* Earlier, the top signed off on run t35 (t33's database given to the final
+  stage once more; setup +0.046 ns) and the partition on run p13.
 
-The run record "Runs t35 to t38 and p14" gives the causes and figures.
-Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
+The run records "Release 1.0" and "Runs t35 to t38 and p14" give the causes
+and figures. Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
 described in `runs/`. Timing from sign-off is with extracted parasitics at
 the slow (1.08 V, 125 C), typical and fast corners, in all four modes, with
 propagated clocks, 5% derates and 0.26 ns setup uncertainty.
@@ -62,31 +56,33 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 8.680 ns in every mode and corner | setup +0.204 ns, hold +0.067 ns (p13); setup +0.272 ns, hold +0.065 ns (p14) | p13, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.046 ns, hold +0.049 ns (t35); -0.090 ns before sizing (t33); on the rebuild +0.080 ns and +0.010 ns flat (t38) | t35, t33, t38 |
+| core clock, top | 8.680 ns in every mode and corner | setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0); setup +0.046 ns, hold +0.049 ns (t35); -0.090 ns before sizing (t33) | t38, t35, t33 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,148 cycles in the bench; 5,142 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t35, t38 |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.940 ns, flop to macro +5.532 ns; clock pin to capture flops within 0.05 ns | p13 |
+| memory BIST | under 40,000 cycles | 5,148 cycles in the bench; 5,142 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t38 (88b43dd), t35 |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.945 ns, flop to macro +5.450 ns; clock pin to capture flops within 0.05 ns | p14 |
 | partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,634 cells after synthesis, 33,786 logic cells (39,853 placed; 40,261 in p14) with `TAPS` = 4, the smallest | p7, p14 |
-| top size | 12,000 cells (estimate) | 25,531 cells after synthesis, 552,742 um² of cells after routing and the ECO stages | t35 |
+| top size | 12,000 cells (estimate) | 25,531 cells after synthesis, 553,990 um² of cells after routing and the ECO stages (t38); 552,742 um² (t35) | t38, t35 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 843, 843, 843, 844; all 16 shifted in simulation on the routed netlists | p13, t35, t38 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (VSS 0.70 mV); top 0.25% (3.02 mV) | p13, t35 |
-| power | none set | partition 41.5 mW at the typical corner; die 199.5 mW with each partition at its own figure | p13, t35 |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 843, 843, 843, 844; all 16 shifted in simulation on the routed netlists | p14, t38 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.69 mV); top 0.30% (3.58 mV) | p14, t38 |
+| power | none set | partition 41.5 mW at the typical corner; die 199.6 mW with each partition at its own figure | p14, t38 |
 | mutants caught | 26 of 30 and 14 of 20 | top 29 and 19; partition 26 and 17 | `make function` on commit 97daa2f |
 | line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | t9, p7 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p13, p14, t35 |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes), also in the release runs | p14, t38 |
 
 Open items:
 
-* Release 1.0: the top of the rebuild (t38) needs a sign-off of p14's GDS
-  as the top reads it (the partition's sign-off again, then the top's), and
-  both levels' `--release` runs, run one at a time for memory.
+* A rebuild does not repeat the release's layout: the flow's clock tree
+  differs from build to build, and on the second rebuild the top's detailed
+  routing stopped on an antenna diode inside the north strip's fence
+  (DPL-0036, design review D26). No fix is in the flow; the run record
+  "Release 1.0" gives the probe's result.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
-  timing on t35 and p13 misses setup by 0.268 ns on 50 endpoints, inside the
+  timing on t35 and p13 missed setup by 0.268 ns (not run on p14 and t38) on 50 endpoints, inside the
   partitions too (`u_cordic/scale[4]` -0.16 ns); hold is met
   (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). No
   closure against those views was tried. That difference of views was the
@@ -103,8 +99,17 @@ Open items:
   is traced, and those left are argued equivalent in the verification
   document's Mutation section; none has a formal proof.
 
-`make pin-order` passes on the final DEFs of p13 and t35: the committed
+`make pin-order` passes on the final DEFs of p14 and t38 (release 1.0), as on p13 and t35: the committed
 tables (written from p11 and t27) equal what the generator writes from them.
+
+## Release
+
+Release 1.0 ([doc/release.rst](doc/release.rst)) is the layout of runs p14
+(`branch_pair`) and t38 (`dcb`), signed off at commit 88b43dd, with both
+levels' `signoff run --release` ending in SIGNOFF PASS. It is recorded in
+the commit that adds doc/release.rst, which changes documents and run
+records only. Its views are written by `make handoff` from those layouts
+(doc/integration.rst, Views). Open with it: the items above.
 
 ## Tools
 
