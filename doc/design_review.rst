@@ -444,11 +444,14 @@ D23 medium   Flat timing read the kit's standard-cell views Fixed in the report:
              paths inside the partitions -0.16 ns against
              +0.204 ns alone.
 D24 high     Against the kit's later views (revision 0.1.4) Open. Not tried: sign-off reads the platform's  ``flat-timing-kit`` on t35 and
-             the signed-off top and partitions miss setup   views, and the design is signed off against     p13 (run record)
-             by 0.268 ns on 50 endpoints (t35 and p13),     them.
-             ``u_normalizer/part0[24]`` worst, and
+             the signed-off top and partitions miss setup   views, and the design is signed off against     p13, and on t38 and p14 (run
+             by 0.268 ns on 50 endpoints (t35 and p13),     them.                                           records "Runs t35 to t38 and
+             ``u_normalizer/part0[24]`` worst, and                                                          p14" and "Release 1.0")
              ``u_cordic/scale[4]`` -0.16 ns in each
-             partition; hold is met (+0.018 ns).
+             partition; hold is met (+0.018 ns). On release
+             1.0 (t38 and p14) setup misses by 0.160 ns on
+             12 endpoints and hold by 0.034 ns on 63 at the
+             fast corner.
 === ======== ============================================== =============================================== ==============================
 
 Findings from the release runs
@@ -467,17 +470,18 @@ D25 high     A make of the top after the partition's        Fixed (commit 88b43d
              its rule depends on a check that is no file,   the stream merges change, by a checksum stamp   ``make dcb-final`` after the
              and t38's sign-off ended lvs in ERROR          written after the stream.                       sign-offs streamed nothing
              ("nothing shows that this macro is clean").                                                    (run record)
-D26 high     A second rebuild from a clean clone of 88b43dd Open. Not in the flow. A probe on the second    The second clone's log, and a
-             did not reach GDS: the top's detailed routing  rebuild's global route set the north strip's    probe that repeated the stage
-             stopped in its second round of antenna repair  fence to inclusive before detailed routing (run with the error caught and read
-             on a diode it could not legalise (DPL-0036,    record "Release 1.0", which gives its result).  the diode's place and net (run
-             ``ANTENNA_594``). The diode, on the net from   Release 1.0 stands for the layout that was      record)
-             ``u_valid_check`` to the scan input of         signed off.
-             ``u_bist_ctrl/address[4]``, lies in the north
-             strip's exclusive fence and joins no group;
-             the nearest rows outside are 796 sites away.
+D26 high     A second rebuild from a clean clone of 88b43dd Open; not in the flow. Probes on the same       The second clone's log, and
+             did not reach GDS: the top's detailed routing  global route: with the fence made inclusive the probes that repeated the stage
+             stopped in its second round of antenna repair  stage failed the same way; with the fence and   with the error caught (run
+             on a diode it could not legalise (DPL-0036,    its group removed before detailed routing (as   record "Release 1.0")
+             ``ANTENNA_594``). The diode, on the net from   the weighting fences are at the first
+             ``u_valid_check`` to the scan input of         legalization) it ran to its end with no
+             ``u_bist_ctrl/address[4]``, lies in the north  violation and one net over the antenna rule.
+             strip's exclusive fence and joins no group;    Release 1.0 stands for the layout that was
+             the nearest rows outside are 796 sites away.   signed off.
              The flow's clock tree does not repeat exactly,
              so a rebuild gives another layout (the
              partition's placement repeated byte for byte,
-             its tree did not).
+             its tree did not; that partition, p15, signs
+             off).
 === ======== ============================================== =============================================== ==============================

@@ -73,12 +73,15 @@ What is open
 ------------
 
 - Against the kit's own standard-cell views (revision 0.1.4), which neither
-  the flow nor sign-off reads, flat timing missed setup by 0.268 ns on runs
-  t35 and p13 (design review D24); it was not run on this release. The
-  release is signed off against the flow platform's views (revision 0.1.3).
+  the flow nor sign-off reads, flat timing of this release misses setup by
+  0.160 ns on 12 endpoints at the slow corner and hold by 0.034 ns on 63
+  endpoints at the fast corner (``runs/reports/t38_flat_timing_kit_views.txt``,
+  design review D24). The release is signed off against the flow platform's
+  views (revision 0.1.3).
 - The flow does not repeat its clock tree exactly: a second build of the
   partition from synthesis at commit 88b43dd placed every cell as p14 did
-  and built a different clock tree, and on it the top's detailed routing
+  and built a different clock tree (it signs off too, run p15), and on it
+  the top's detailed routing
   stopped on an antenna diode that it could not legalise in the north
   strip's fence (design review D26; run record "Release 1.0"). ``make
   signoff`` from a clean checkout is therefore not shown to repeat this

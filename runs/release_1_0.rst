@@ -90,7 +90,9 @@ see whether the flow repeats the layout. It does not:
   to p14's; the clock tree was not (average sink wire 108.37 um against
   108.26 um in the tree builder's log, 39,915.8 against 39,885.6 um of
   legalization displacement after it), and every later database differs.
-  The partition was not signed off in this clone.
+  Its sign-off ended in SIGNOFF PASS, 30 checks, with setup +0.215 ns, hold
+  +0.067 ns and 596,840 um² of cells (run p15,
+  ``runs/reports/p15_branch_pair_signoff.txt``).
 - The top ran from synthesis on that partition's views, and its detailed
   routing stopped after 25 minutes in the flow's second round of antenna
   repair::
@@ -115,14 +117,35 @@ see whether the flow repeats the layout. It does not:
 A release therefore stands for the layout that was signed off, not for
 whatever a rebuild gives.
 
-A probe that sets the north strip's fence to inclusive before detailed
-routing, so that other cells may be legalised inside it, was started on the
-same global route; its result is not in this record yet.
+Two probes ran the same stage on the same global route (eight threads),
+each with a hook before detailed routing that is not in the flow:
+
+============================================ ================================================
+hook before detailed routing                 result
+============================================ ================================================
+none (the flow)                              DPL-0036 on ``ANTENNA_594`` in the second
+                                             antenna repair round, as in the rebuild
+north strip's fence set to inclusive         the same DPL-0036 on the same diode: the
+                                             legaliser keeps a cell of no group out of
+                                             any fence, whatever its type
+north strip's fence and group removed, as    the stage ran to its end: the second round
+the weighting fences are at the first        inserted 74 diodes and legalised them, five
+legalization (its 1,487 cells stay where     rounds in all, detailed routing ended with 0
+they are)                                    violations, and one net still had an antenna
+                                             violation after the last round
+============================================ ================================================
+
+The flow then went on from the third probe's routed database in the second
+clone (``make dcb-final``); its result is not recorded here yet.
 
 Not done
 --------
 
-- The fix for D26 is not in the flow, and the second rebuild did not reach
-  GDS or sign-off.
-- Flat timing against the kit's own standard-cell views (D24) was not run
-  on p14 and t38.
+- The fix for D26 is not in the flow, and the second rebuild's top did not
+  reach GDS or sign-off.
+- With the kit's own standard-cell views (D24), ``make -f mk/reports.mk
+  flat-timing-kit`` on p14 and t38 misses setup by 0.160 ns (12 endpoints,
+  slow corner) and hold by 0.034 ns (63 endpoints, fast corner; the paths
+  into and out of the partitions keep +0.012 ns and more)
+  (``runs/reports/t38_flat_timing_kit_views.txt``). Nothing was done about
+  it.

@@ -82,8 +82,11 @@ Open items:
   "Release 1.0" gives the probe's result.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
-  timing on t35 and p13 missed setup by 0.268 ns (not run on p14 and t38) on 50 endpoints, inside the
-  partitions too (`u_cordic/scale[4]` -0.16 ns); hold is met
+  timing on the release (t38 and p14) misses setup by 0.160 ns on 12
+  endpoints at the slow corner and hold by 0.034 ns on 63 at the fast corner
+  (`runs/reports/t38_flat_timing_kit_views.txt`); on t35 and p13 it missed
+  setup by 0.268 ns on 50 endpoints, inside the partitions too
+  (`u_cordic/scale[4]` -0.16 ns), with hold met
   (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). No
   closure against those views was tried. That difference of views was the
   untraced gap between flat timing and each level alone (D23).
