@@ -158,6 +158,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # signal wires across its TopMetal1 straps (run t9).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(flow)/dcb/partition_guides.tcl
+# The north strip's fence goes before detailed routing, so that the stage's
+# antenna repair can legalise diodes beside the strip's pins (design review
+# D26: on a rebuild one diode had no legal place, DPL-0036).
+export PRE_DETAIL_ROUTE_TCL = $(flow)/dcb/release_north_strip.tcl
 
 # ECO on the routed database ahead of the fill (eco_closure.tcl): setup, hold
 # and electrical repair on sign-off's extraction, the changed nets rerouted.
