@@ -470,16 +470,16 @@ D25 high     A make of the top after the partition's        Fixed (commit 88b43d
              its rule depends on a check that is no file,   the stream merges change, by a checksum stamp   ``make dcb-final`` after the
              and t38's sign-off ended lvs in ERROR          written after the stream.                       sign-offs streamed nothing
              ("nothing shows that this macro is clean").                                                    (run record)
-D26 high     A second rebuild from a clean clone of 88b43dd Open; not in the flow. Probes on the same       The second clone's log, and
-             did not reach GDS: the top's detailed routing  global route: with the fence made inclusive the probes that repeated the stage
-             stopped in its second round of antenna repair  stage failed the same way; with the fence and   with the error caught (run
-             on a diode it could not legalise (DPL-0036,    its group removed before detailed routing (as   record "Release 1.0")
-             ``ANTENNA_594``). The diode, on the net from   the weighting fences are at the first
-             ``u_valid_check`` to the scan input of         legalization) it ran to its end with no
+D26 high     A second rebuild from a clean clone of 88b43dd Fixed in part (commit f1a92d9, after the        The second clone's log, and
+             did not reach GDS: the top's detailed routing  release): the north strip's fence and its group probes that repeated the stage
+             stopped in its second round of antenna repair  are removed before detailed routing. Probes on  with the error caught, then
+             on a diode it could not legalise (DPL-0036,    the same global route: with the fence made      the flow's later stages on the
+             ``ANTENNA_594``). The diode, on the net from   inclusive the stage failed the same way; with   probe's routed database (run
+             ``u_valid_check`` to the scan input of         it removed the stage ran to its end with no     record "Release 1.0")
              ``u_bist_ctrl/address[4]``, lies in the north  violation and one net over the antenna rule.
-             strip's exclusive fence and joins no group;    Release 1.0 stands for the layout that was
-             the nearest rows outside are 796 sites away.   signed off.
-             The flow's clock tree does not repeat exactly,
+             strip's exclusive fence and joins no group;    The rebuild's top then missed setup after the
+             the nearest rows outside are 796 sites away.   final stage's first sizing round (-0.235 ns);
+             The flow's clock tree does not repeat exactly, no rebuild with the fix is signed off.
              so a rebuild gives another layout (the
              partition's placement repeated byte for byte,
              its tree did not; that partition, p15, signs

@@ -85,7 +85,9 @@ What is open
   stopped on an antenna diode that it could not legalise in the north
   strip's fence (design review D26; run record "Release 1.0"). ``make
   signoff`` from a clean checkout is therefore not shown to repeat this
-  release; the release is the layout that was signed off.
+  release; the release is the layout that was signed off. A later commit
+  (f1a92d9) removes that fence before detailed routing; it is not part of
+  the release and was not signed off.
 - The router's incremental passes drop pins of clock trunk nets; the ECO
   stages find them in the extraction and route them again (D12).
 - The number of sizing rounds in the top's final stage (two) is fixed from

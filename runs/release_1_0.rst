@@ -136,7 +136,26 @@ they are)                                    violations, and one net still had a
 ============================================ ================================================
 
 The flow then went on from the third probe's routed database in the second
-clone (``make dcb-final``); its result is not recorded here yet.
+clone (``make dcb-final``). The worst setup slack on the flow's extraction
+(slow corner), against t36 to t38's on the first rebuild:
+
+============================================ ============== ==============
+flow's extraction, slow corner               first rebuild  second rebuild
+============================================ ============== ==============
+before the ECO stage's round 0               -2.311 ns      -1.670 ns
+after its three rounds                       -0.619 ns      -0.935 ns
+final stage, sizing round 0, before routing  +0.062 ns      +0.200 ns
+final stage, sizing round 0, after routing   -0.041 ns      -0.235 ns
+sizing round 1, before routing               +0.150 ns      -0.104 ns
+sizing round 1, after routing                +0.080 ns      not reached
+============================================ ============== ==============
+
+Hold stayed at +0.042 ns or more. The second rebuild's final stage was
+still routing its second sizing round when this record was written, at
+the end of the session; with -0.104 ns before that routing it missed setup
+on the flow's own figure, and it reached no GDS and no sign-off. Its clock tree and routes differ from the first rebuild's, and
+the same two sizing rounds do not close it; the stage's rounds are fixed
+from one rebuild (README, open items).
 
 Not done
 --------

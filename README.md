@@ -78,8 +78,11 @@ Open items:
 * A rebuild does not repeat the release's layout: the flow's clock tree
   differs from build to build, and on the second rebuild the top's detailed
   routing stopped on an antenna diode inside the north strip's fence
-  (DPL-0036, design review D26). No fix is in the flow; the run record
-  "Release 1.0" gives the probe's result.
+  (DPL-0036, design review D26). Since commit f1a92d9 the flow removes that
+  fence before detailed routing; on the second rebuild's global route the
+  stage then ran to its end with no violation (a probe with the same code).
+  No rebuild with it has been signed off; the run record "Release 1.0" says
+  how far the second rebuild went.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
   timing on the release (t38 and p14) misses setup by 0.160 ns on 12
@@ -91,7 +94,10 @@ Open items:
   closure against those views was tried. That difference of views was the
   untraced gap between flat timing and each level alone (D23).
 * The number of sizing rounds (two) is fixed from one rebuild; a round is
-  not kept or dropped by its result after routing.
+  not kept or dropped by its result after routing. On the second rebuild
+  the top came out of the ECO stage at -0.935 ns (first rebuild -0.619 ns)
+  and read -0.235 ns after the first sizing round (run record "Release
+  1.0"): the top's closure does not repeat from build to build.
 * The router's incremental passes drop pin connections of clock trunk nets
   (18 to 22 nets in each ECO routing, design review D12); the ECO stages
   find them in the extraction and route them again. Why is not traced.
