@@ -477,9 +477,9 @@ D26 high     A second rebuild from a clean clone of 88b43dd Fixed in part (commi
              ``ANTENNA_594``). The diode, on the net from   inclusive the stage failed the same way; with   probe's routed database (run
              ``u_valid_check`` to the scan input of         it removed the stage ran to its end with no     record "Release 1.0")
              ``u_bist_ctrl/address[4]``, lies in the north  violation and one net over the antenna rule.
-             strip's exclusive fence and joins no group;    The rebuild's top then missed setup after the
-             the nearest rows outside are 796 sites away.   final stage's first sizing round (-0.235 ns);
-             The flow's clock tree does not repeat exactly, no rebuild with the fix is signed off.
+             strip's exclusive fence and joins no group;    The rebuild's top then ended the final stage at
+             the nearest rows outside are 796 sites away.   -0.101 ns and stopped on three pins over their
+             The flow's clock tree does not repeat exactly, limits; no rebuild with the fix is signed off.
              so a rebuild gives another layout (the
              partition's placement repeated byte for byte,
              its tree did not; that partition, p15, signs

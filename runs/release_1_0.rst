@@ -147,13 +147,16 @@ after its three rounds                       -0.619 ns      -0.935 ns
 final stage, sizing round 0, before routing  +0.062 ns      +0.200 ns
 final stage, sizing round 0, after routing   -0.041 ns      -0.235 ns
 sizing round 1, before routing               +0.150 ns      -0.104 ns
-sizing round 1, after routing                +0.080 ns      not reached
+sizing round 1, after routing                +0.080 ns      -0.101 ns
 ============================================ ============== ==============
 
-Hold stayed at +0.042 ns or more. The second rebuild's final stage was
-still routing its second sizing round when this record was written, at
-the end of the session; with -0.104 ns before that routing it missed setup
-on the flow's own figure, and it reached no GDS and no sign-off. Its clock tree and routes differ from the first rebuild's, and
+Hold stayed at +0.042 ns or more. The second rebuild's final stage ended
+at -0.101 ns and then stopped, as it does by design, on pins over their
+limits::
+
+    Error: final_report.tcl, 5 eco_final: limits still broken at {u_axi_slave/req_wdata[13]$_DFF_PN0_/SCD} ANTENNA_6/A {g_weight[0].u_pair_weight/held_q[3]$_DFF_PN0_/Q}
+
+It reached no GDS and no sign-off. Its clock tree and routes differ from the first rebuild's, and
 the same two sizing rounds do not close it; the stage's rounds are fixed
 from one rebuild (README, open items).
 

@@ -66,4 +66,4 @@ t36,dcb,"3f9cf17 (make signoff from a clean clone, NUM_CORES=8) on p14's views",
 t37,dcb,"9d5a775 (t36's filled database, final stage again)",6_report (failed),-0.067,,0.041,,0,25531,,"three sizing rounds: +0.080 ns after the second, -0.067 ns after the third with a flop's output at 601 of 600 fF; the stage stopped on the limit (runs/t35_sizing_on_extraction.rst)"
 t38,dcb,"571068c (t36's filled database, final stage again)",6_final,0.080,0.000,0.010,0,0,25531,553990,"two sizing rounds; sign-off at 88b43dd after the partition's: SIGNOFF PASS (drc and lvs included) and --release PASS, release 1.0; flat timing met (runs/release_1_0.rst)"
 p15,branch_pair,88b43dd (make dcb-final NUM_CORES=8 from a second clean clone),6_final,0.215,0.00,0.067,0,0,35634,596840,"placement identical to p14's; clock tree and every later database differ; SIGNOFF PASS (runs/release_1_0.rst)"
-t39,dcb,"88b43dd (the same make) on p15's views",5_2_route (failed),,,,0,,25531,,"detailed routing stopped in the second antenna repair round: DPL-0036 on a diode inside the north strip's fence; with the fence removed (probe, then f1a92d9) routed with no violation, and the later stages read -0.935 ns after the ECO and -0.235 ns after the first sizing round; not finished (runs/release_1_0.rst, design review D26)"
+t39,dcb,"88b43dd (the same make) on p15's views",5_2_route (failed),,,,0,,25531,,"detailed routing stopped in the second antenna repair round: DPL-0036 on a diode inside the north strip's fence; with the fence removed (probe, then f1a92d9) routed with no violation, and the later stages read -0.935 ns after the ECO and -0.101 ns after two sizing rounds; the final stage stopped on 3 pins over their limits (runs/release_1_0.rst, design review D26)"

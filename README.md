@@ -96,7 +96,8 @@ Open items:
 * The number of sizing rounds (two) is fixed from one rebuild; a round is
   not kept or dropped by its result after routing. On the second rebuild
   the top came out of the ECO stage at -0.935 ns (first rebuild -0.619 ns)
-  and read -0.235 ns after the first sizing round (run record "Release
+  and -0.101 ns after both sizing rounds, and its final stage stopped on
+  three pins over their slew or capacitance limits (run record "Release
   1.0"): the top's closure does not repeat from build to build.
 * The router's incremental passes drop pin connections of clock trunk nets
   (18 to 22 nets in each ECO routing, design review D12); the ECO stages
