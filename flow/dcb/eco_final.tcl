@@ -21,11 +21,13 @@
 #   4. after the passes, cells on the paths within DCB_ECO_SIZE_MARGIN ns of
 #      a setup miss are sized up where that raises those paths' slack on the
 #      extraction (eco_size_paths in flow/eco_procs.tcl), and their nets are
-#      routed again. On t33's database the worst path of the top ran from
+#      routed again; a round that lowers the routed slack is taken back. On t33's database the worst path of the top ran from
 #      the AXI request through the register file's read multiplexer, with a
 #      buf_4 on 283 fF and a chain of buf_4 repeaters to the bridge (setup
 #      -0.090 ns); sizing on the sign-off extraction alone read +0.119 ns
-#      with a margin of 0.2 ns, hold unchanged (37 cells).
+#      with a margin of 0.2 ns, hold unchanged (37 cells);
+#   5. the drivers of pins that the sizing left over their limits get a
+#      buffer, as in step 1.
 # The fill cells make way for the new cells and come back afterwards. The
 # stage fails on routing markers, antennas, unrouted or open nets, and on any
 # pin that stays over its limit; timing is reported and judged by sign-off.
@@ -90,12 +92,26 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   report_electrical
 }
 
-# 4. sizing on the extraction, in DCB_ECO_SIZE_ROUNDS rounds; each round
-# sizes only where that raises the paths within the margin, so a round that
-# finds nothing to gain changes nothing
+# 4. sizing on the extraction, in up to DCB_ECO_SIZE_ROUNDS rounds. A round
+# is judged by its routed result: routing the resized cells' nets again can
+# cost more than the sizing gained (second rebuild of release 1.0: +0.200 ns
+# before routing, -0.235 ns after it), so a round that leaves the worst setup
+# slack lower than it found it is taken back (the cells get their former
+# masters and their nets are routed again) and the rounds end. They end too
+# when setup is met, or when a round finds nothing to gain.
+proc eco_final_worst_path {label} {
+  puts "eco_final: $label, worst setup path"
+  report_checks -path_delay max -group_path_count 1 -fields {capacitance slew fanout} -digits 3
+}
 set margin [expr {[info exists ::env(DCB_ECO_SIZE_MARGIN)] ? $::env(DCB_ECO_SIZE_MARGIN) : 0}]
 set rounds [expr {[info exists ::env(DCB_ECO_SIZE_ROUNDS)] ? $::env(DCB_ECO_SIZE_ROUNDS) : 1}]
 for {set round 0} {$margin > 0 && $round < $rounds} {incr round} {
+  set wns_found [sta::worst_slack_cmd max]
+  if {$wns_found >= 0} {
+    puts "eco_final: setup met ([format %.3f $wns_found] ns), no further sizing round"
+    break
+  }
+  eco_final_worst_path "before sizing round $round"
   set before [eco_snapshot]
   global_route -start_incremental
   set swaps [eco_size_paths $margin]
@@ -104,6 +120,42 @@ for {set round 0} {$margin > 0 && $round < $rounds} {incr round} {
   report_electrical
   eco_reroute_changes $before eco_final "sizing round $round" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after sizing round $round"
+  report_electrical
+  if {![llength $swaps]} { break }
+  set wns_routed [sta::worst_slack_cmd max]
+  if {$wns_routed < $wns_found} {
+    puts "eco_final: sizing round $round lowered the worst setup slack from [format %.3f $wns_found]\
+      to [format %.3f $wns_routed] ns once routed, and is taken back"
+    eco_final_worst_path "after sizing round $round"
+    set before [eco_snapshot]
+    global_route -start_incremental
+    foreach swap $swaps {
+      lassign $swap name old new
+      replace_cell $name $old
+    }
+    eco_reroute_changes $before eco_final "sizing round $round taken back" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+    puts "eco_final: after sizing round $round was taken back"
+    report_electrical
+    break
+  }
+}
+eco_final_worst_path "after the sizing rounds"
+
+# 5. Sizing and its routing can put pins over their limits again (run t37: a
+# flop's output at 601 of 600 fF; second rebuild of release 1.0: a scan input,
+# an antenna diode and a flop's output over their slew limits). Each driver of
+# such a pin gets a buffer beside it, as in step 1, in up to two passes.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set pins [pins_near_limit 0.0]
+  if {![llength $pins]} { break }
+  puts "eco_final: limit pass $pass, [llength $pins] pins over their limits: $pins"
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set nets [eco_buffer_drivers $pins eco_final_limit_$pass]
+  global_connect
+  puts "eco_final: limit pass $pass, [llength $nets] buffers inserted"
+  eco_reroute_changes $before eco_final "limit pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: after limit pass $pass"
   report_electrical
 }
 
