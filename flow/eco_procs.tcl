@@ -185,6 +185,74 @@ proc eco_buffer_drivers {pins prefix} {
   return $nets
 }
 
+# For each net that the pins lie on: where loads lie over reach_um from the
+# driver, one sg13g2_buf_4 halfway between the driver and their centre, which
+# then drives them; else one beside the driver, as eco_buffer_drivers. A
+# buffer beside the driver cannot mend a long wire: on the second rebuild of
+# release 1.0 the scan input of chain 12 (a buf_4 at the south edge) reached
+# its first flop and an antenna diode 3.9 mm away at the north edge, and the
+# flop output held_q[3] of a weighting unit reached u_ref_select 2.1 mm away;
+# both stayed over their slew limits after every driver-side buffer. Named
+# PREFIX_buffer_N and PREFIX_net_N. Returns the nets.
+proc eco_buffer_far_loads {pins prefix {reach_um 400}} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  # the nets first, since a buffer moves loads, and pins with them, to a new net
+  set nets {}
+  set sta_nets {}
+  foreach pin $pins {
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net ni $nets} {
+      lappend nets $net
+      lappend sta_nets $sta_net
+    }
+  }
+  set done 0
+  foreach net $nets sta_net $sta_nets {
+    incr done
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set iterm
+    }]
+    if {[llength $drivers] != 1} {
+      error "eco: [$net getName] has no cell driver"
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found dx dy
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load [get_pins -of_objects $sta_net] {
+      if {[get_property $load direction] ne "input"} { continue }
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach_um * $micron} {
+        lappend far $load
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set name ${prefix}_buffer_$done
+    set new_net ${prefix}_net_$done
+    if {[llength $far]} {
+      set x [expr {($dx + $sx / [llength $far]) / 2.0 / $micron}]
+      set y [expr {($dy + $sy / [llength $far]) / 2.0 / $micron}]
+      puts [format "eco: %s drives %d loads over %d um away; %s at (%.1f, %.1f) drives them" \
+        [$net getName] [llength $far] $reach_um $name $x $y]
+      if {[llength $far] == 1} {
+        insert_buffer -load_pins $far -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+          -buffer_name $name -net_name $new_net
+        continue
+      }
+      insert_buffer -load_pins $far -net $sta_net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name $name -net_name $new_net
+    } else {
+      insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]] \
+        -buffer_name $name -net_name $new_net
+    }
+  }
+  return $nets
+}
+
 # placement's estimate for every net, then the extraction over the routed ones
 proc eco_parasitics {} {
   estimate_parasitics -placement

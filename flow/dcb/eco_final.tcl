@@ -26,8 +26,8 @@
 #      buf_4 on 283 fF and a chain of buf_4 repeaters to the bridge (setup
 #      -0.090 ns); sizing on the sign-off extraction alone read +0.119 ns
 #      with a margin of 0.2 ns, hold unchanged (37 cells);
-#   5. the drivers of pins that the sizing left over their limits get a
-#      buffer, as in step 1.
+#   5. nets with pins that the sizing left over their limits get a buffer
+#      halfway to their far loads, or beside the driver.
 # The fill cells make way for the new cells and come back afterwards. The
 # stage fails on routing markers, antennas, unrouted or open nets, and on any
 # pin that stays over its limit; timing is reported and judged by sign-off.
@@ -143,15 +143,17 @@ eco_final_worst_path "after the sizing rounds"
 
 # 5. Sizing and its routing can put pins over their limits again (run t37: a
 # flop's output at 601 of 600 fF; second rebuild of release 1.0: a scan input,
-# an antenna diode and a flop's output over their slew limits). Each driver of
-# such a pin gets a buffer beside it, as in step 1, in up to two passes.
-for {set pass 0} {$pass < 2} {incr pass} {
+# an antenna diode and a flop's output over their slew limits, at the far ends
+# of 3.9 and 2.1 mm wires). Such a net gets a buffer halfway to its far loads,
+# or beside its driver where no load is far (eco_buffer_far_loads), in up to
+# three passes.
+for {set pass 0} {$pass < 3} {incr pass} {
   set pins [pins_near_limit 0.0]
   if {![llength $pins]} { break }
   puts "eco_final: limit pass $pass, [llength $pins] pins over their limits: $pins"
   set before [eco_snapshot]
   global_route -start_incremental
-  set nets [eco_buffer_drivers $pins eco_final_limit_$pass]
+  set nets [eco_buffer_far_loads $pins eco_final_limit_$pass]
   global_connect
   puts "eco_final: limit pass $pass, [llength $nets] buffers inserted"
   eco_reroute_changes $before eco_final "limit pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
