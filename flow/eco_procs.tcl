@@ -253,6 +253,108 @@ proc eco_buffer_far_loads {pins prefix {reach_um 400}} {
   return $nets
 }
 
+# Useful skew for the last setup misses: each register at the end of a path
+# that misses setup gets a delay cell of its own on its clock pin, the
+# smallest of DCB_SKEW_CELLS (flow/dcb/config.mk) that brings that path to
+# margin_ns, if the register keeps hold_margin_ns of hold at every data input
+# and margin_ns of setup on every path that it launches; else the largest
+# that keeps those. On the second rebuild of
+# release 1.0 the worst paths ran from the AXI slave's request, clocked
+# 4.30 ns after the clock edge, to u_reg_bridge/core_rdata, clocked at
+# 3.92 ns; the stage's matching of axi_clk to core_clk compares the means of
+# the two units and left that 0.39 ns. Timing is read on the parasitics as
+# loaded; the resizer estimates the new nets. Returns the delay cells made.
+proc eco_skew_registers {margin_ns hold_margin_ns prefix} {
+  set cells [expr {[info exists ::env(DCB_SKEW_CELLS)] ? $::env(DCB_SKEW_CELLS) : {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}}]
+  set made {}
+  set registers {}
+  # endpoints and slacks first: the paths do not outlive a change of the netlist
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {end end_slack} $ends {
+    if {[get_property $end is_port]} { continue }
+    set cell [get_cells -of_objects $end]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] eq "NULL" || $inst in $registers} { continue }
+    lappend registers $inst
+    set name [get_full_name $cell]
+    set clock_pin {}
+    set data {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock_pin $pin
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend data $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    proc_skew_slacks $data $outputs hold launch
+    puts [format "eco_skew: %s misses setup by %.3f ns; hold %.3f ns, launched paths %.3f ns" \
+      $name [expr {-$end_slack}] $hold $launch]
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffer [insert_buffer -load_pins [list $clock_pin] -buffer_cell [lindex $cells 0] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name ${prefix}_[expr {[llength $made] + 1}] -net_name ${prefix}_net_[expr {[llength $made] + 1}]]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    set kept ""
+    foreach master $cells {
+      replace_cell $buffer $master
+      set slack [get_property $end slack_max]
+      proc_skew_slacks $data $outputs hold launch
+      puts [format "eco_skew: %s with %s on its clock: setup %.3f, hold %.3f, launched %.3f ns" \
+        $name $master $slack $hold $launch]
+      if {$hold < $hold_margin_ns || $launch < $margin_ns} { break }
+      set kept $master
+      if {$slack >= $margin_ns} { break }
+    }
+    if {$kept eq ""} {
+      eco_remove_buffer $db_buffer
+      puts "eco_skew: $name keeps its clock"
+      continue
+    }
+    replace_cell $buffer $kept
+    lappend made $db_buffer
+  }
+  return $made
+}
+
+# the worst hold slack at the given input pins and the worst setup slack at
+# the given output pins, into the caller's variables
+proc proc_skew_slacks {inputs outputs hold_var launch_var} {
+  upvar $hold_var hold $launch_var launch
+  set hold 1e9
+  foreach pin $inputs {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+  }
+  set launch 1e9
+  foreach pin $outputs {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $launch} { set launch $slack }
+  }
+}
+
+# takes out a buffer: its loads go back to its input net, whose wire is
+# removed to be routed again
+proc eco_remove_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  if {[$in getWire] ne "NULL"} { odb::dbWire_destroy [$in getWire] }
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} { continue }
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
 # placement's estimate for every net, then the extraction over the routed ones
 proc eco_parasitics {} {
   estimate_parasitics -placement

@@ -187,4 +187,7 @@ export DCB_ECO_SIZE_MARGIN ?= 0.2
 # second +0.150 and +0.080 ns; a third read +0.201 ns before routing and
 # -0.067 ns after, with a flop's output over its capacitance limit (run t37).
 export DCB_ECO_SIZE_ROUNDS ?= 4
+# Delay cells that the final stage may put on a register's clock pin for
+# useful skew, smallest first (eco_skew_registers in flow/eco_procs.tcl).
+export DCB_SKEW_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export DCB_FILL_CELLS = $(FILL_CELLS)

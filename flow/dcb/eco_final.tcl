@@ -27,7 +27,10 @@
 #      -0.090 ns); sizing on the sign-off extraction alone read +0.119 ns
 #      with a margin of 0.2 ns, hold unchanged (37 cells);
 #   5. nets with pins that the sizing left over their limits get a buffer
-#      halfway to their far loads, or beside the driver.
+#      halfway to their far loads, or beside the driver;
+#   6. registers that still end a setup miss get a delay cell on their clock
+#      pin, where their hold and the paths they launch allow, kept only if
+#      the routed worst slack rises.
 # The fill cells make way for the new cells and come back afterwards. The
 # stage fails on routing markers, antennas, unrouted or open nets, and on any
 # pin that stays over its limit; timing is reported and judged by sign-off.
@@ -159,6 +162,33 @@ for {set pass 0} {$pass < 3} {incr pass} {
   eco_reroute_changes $before eco_final "limit pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after limit pass $pass"
   report_electrical
+}
+
+# 6. Useful skew for what still misses setup: each register at the end of
+# such a path gets a delay cell on its clock pin where its hold and the paths
+# it launches allow (eco_skew_registers in flow/eco_procs.tcl). The step is
+# kept only if the routed worst setup slack rises; else its cells are taken
+# out and their nets routed again.
+set wns_found [sta::worst_slack_cmd max]
+if {$wns_found < 0} {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set made [eco_skew_registers 0.05 $::env(HOLD_SLACK_MARGIN) eco_skew]
+  puts "eco_final: useful skew, [llength $made] delay cells on register clock pins: [lmap inst $made { $inst getName }]"
+  eco_reroute_changes $before eco_final "useful skew" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: after useful skew"
+  report_electrical
+  set wns_routed [sta::worst_slack_cmd max]
+  if {[llength $made] && $wns_routed < $wns_found} {
+    puts "eco_final: useful skew lowered the worst setup slack from [format %.3f $wns_found]\
+      to [format %.3f $wns_routed] ns once routed, and is taken back"
+    set before [eco_snapshot]
+    global_route -start_incremental
+    foreach inst $made { eco_remove_buffer $inst }
+    eco_reroute_changes $before eco_final "useful skew taken back" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+    report_electrical
+  }
+  eco_final_worst_path "after useful skew"
 }
 
 filler_placement $::env(DCB_FILL_CELLS)
