@@ -181,12 +181,12 @@ export DCB_ECO_FINAL_PASSES ?= 1
 # sized up on the extraction. Sizing alone on t33's extraction read +0.054 ns
 # at a margin of 0.05 and +0.119 ns at 0.2 (10 and 37 cells).
 export DCB_ECO_SIZE_MARGIN ?= 0.2
-# Sizing runs in up to four rounds, each kept only if it raises the routed
+# Sizing runs in up to two rounds, each kept only if it raises the routed
 # worst slack (flow/dcb/eco_final.tcl). On the rebuild from synthesis the first round
 # read +0.062 ns before its nets were routed again and -0.041 ns after, the
 # second +0.150 and +0.080 ns; a third read +0.201 ns before routing and
 # -0.067 ns after, with a flop's output over its capacitance limit (run t37).
-export DCB_ECO_SIZE_ROUNDS ?= 4
+export DCB_ECO_SIZE_ROUNDS ?= 2
 # Delay cells that the final stage may put on a register's clock pin for
 # useful skew, smallest first (eco_skew_registers in flow/eco_procs.tcl).
 export DCB_SKEW_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

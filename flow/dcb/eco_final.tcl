@@ -1,8 +1,9 @@
 # Last repairs on the routed and filled top, ahead of the final report
 # (PRE_FINAL_REPORT_TCL), judged on the extraction as sign-off scales it
 # (flow/eco_procs.tcl):
-#   1. each driver of a pin over its slew or capacitance limit gets a buffer
-#      beside it: the repeater that repair put on the 1.55 mm wire of
+#   1. each net with a pin over its slew or capacitance limit gets a buffer
+#      halfway to its loads that lie over 400 um from the driver, or else
+#      beside the driver (eco_buffer_far_loads): the repeater that repair put on the 1.55 mm wire of
 #      u_valid_check/_538_ (an sg13g2_nor3_2 in the west strip) sits at the
 #      wire's far end, so the small driver kept the whole wire (3.4 ns of
 #      slew against 2.5, run t29).
@@ -54,23 +55,25 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   set before [eco_snapshot]
   global_route -start_incremental
 
-  # 1. a buffer beside each driver of what is over a limit, and 2. beside each
-  # small driver of over 60 fF on a path within 0.05 ns of a setup miss
+  # 1. a buffer halfway to the far loads of each net over a limit, or beside
+  # its driver where no load is far (eco_buffer_far_loads), and 2. beside
+  # each small driver of over 60 fF on a path within 0.05 ns of a setup miss
   set pins [pins_near_limit 0.0]
   puts "eco_final: pass $pass, [llength $pins] pins over their limits: $pins"
   set weak [weak_drivers 60]
   puts "eco_final: pass $pass, [llength $weak] small drivers of over 60 fF on failing paths: $weak"
   # one pin a net, since a buffer changes the net of the driver's pin
-  set names {}
+  set names [lmap pin $pins { get_full_name [get_nets -of_objects [get_pins $pin]] }]
   set chosen {}
-  foreach pin [concat $pins $weak] {
+  foreach pin $weak {
     set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
     if {$name ni $names} {
       lappend names $name
       lappend chosen $pin
     }
   }
-  set nets [eco_buffer_drivers $chosen [expr {$pass == 0 ? "eco_final" : "eco_final_$pass"}]]
+  set prefix [expr {$pass == 0 ? "eco_final" : "eco_final_$pass"}]
+  set nets [concat [eco_buffer_far_loads $pins ${prefix}_far] [eco_buffer_drivers $chosen $prefix]]
 
   # 3. the partitions' clock tap nets, without the non-default rule
   set taps {}
