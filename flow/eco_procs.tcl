@@ -187,7 +187,8 @@ proc eco_buffer_drivers {pins prefix} {
 
 # For each net that the pins lie on: where loads lie over reach_um from the
 # driver, one sg13g2_buf_4 halfway between the driver and their centre, which
-# then drives them; else one beside the driver, as eco_buffer_drivers. A
+# then drives them, and one beside the driver if that is small; else one
+# beside the driver, as eco_buffer_drivers. A
 # buffer beside the driver cannot mend a long wire: on the second rebuild of
 # release 1.0 the scan input of chain 12 (a buf_4 at the south edge) reached
 # its first flop and an antenna diode 3.9 mm away at the north edge, and the
@@ -240,15 +241,23 @@ proc eco_buffer_far_loads {pins prefix {reach_um 400}} {
       if {[llength $far] == 1} {
         insert_buffer -load_pins $far -buffer_cell sg13g2_buf_4 -location [list $x $y] \
           -buffer_name $name -net_name $new_net
-        continue
+      } else {
+        insert_buffer -load_pins $far -net $sta_net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+          -buffer_name $name -net_name $new_net
       }
-      insert_buffer -load_pins $far -net $sta_net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-        -buffer_name $name -net_name $new_net
-    } else {
-      insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 \
-        -location [list [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]] \
-        -buffer_name $name -net_name $new_net
+      # A small driver (drive strength 1 or 2) also gets a buffer beside it,
+      # for the wire up to the new buffer: run t40's first pass left the
+      # sg13g2_nor3_2 of u_valid_check/_538_ at 4.47 ns of slew on half of
+      # its 1.55 mm wire.
+      set master [[[lindex $drivers 0] getInst] getMaster]
+      if {[$master isBlock] || ![regexp {_[12]$} [$master getName]]} { continue }
+      puts "eco: [$net getName] has a small driver ([$master getName]); ${name}_near beside it"
+      set name ${name}_near
+      set new_net ${new_net}_near
     }
+    insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]] \
+      -buffer_name $name -net_name $new_net
   }
   return $nets
 }
