@@ -186,8 +186,15 @@ export DCB_ECO_SIZE_MARGIN ?= 0.2
 # read +0.062 ns before its nets were routed again and -0.041 ns after, the
 # second +0.150 and +0.080 ns; a third read +0.201 ns before routing and
 # -0.067 ns after, with a flop's output over its capacitance limit (run t37).
-export DCB_ECO_SIZE_ROUNDS ?= 2
+# On t40 the first round took the routed slack from -0.407 to -0.244 ns and
+# the second lowered it to -0.315 ns and was taken back; each round routes
+# once or twice at 12 to 15 minutes, and the useful-skew step after them
+# serves the bridge's registers directly, so no round runs.
+export DCB_ECO_SIZE_ROUNDS ?= 0
 # Delay cells that the final stage may put on a register's clock pin for
 # useful skew, smallest first (eco_skew_registers in flow/eco_procs.tcl).
 export DCB_SKEW_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# hold that a register with such a cell keeps at each data input, as
+# HOLD_SLACK_MARGIN, which the flow does not set in the final stage
+export DCB_SKEW_HOLD_MARGIN = 0.05
 export DCB_FILL_CELLS = $(FILL_CELLS)

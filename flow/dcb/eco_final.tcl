@@ -114,7 +114,7 @@ set rounds [expr {[info exists ::env(DCB_ECO_SIZE_ROUNDS)] ? $::env(DCB_ECO_SIZE
 for {set round 0} {$margin > 0 && $round < $rounds} {incr round} {
   set wns_found [sta::worst_slack_cmd max]
   if {$wns_found >= 0} {
-    puts "eco_final: setup met ([format %.3f $wns_found] ns), no further sizing round"
+    puts "eco_final: setup met ([format %.3f [expr {$wns_found * 1e9}]] ns), no further sizing round"
     break
   }
   eco_final_worst_path "before sizing round $round"
@@ -130,8 +130,8 @@ for {set round 0} {$margin > 0 && $round < $rounds} {incr round} {
   if {![llength $swaps]} { break }
   set wns_routed [sta::worst_slack_cmd max]
   if {$wns_routed < $wns_found} {
-    puts "eco_final: sizing round $round lowered the worst setup slack from [format %.3f $wns_found]\
-      to [format %.3f $wns_routed] ns once routed, and is taken back"
+    puts "eco_final: sizing round $round lowered the worst setup slack from [format %.3f [expr {$wns_found * 1e9}]]\
+      to [format %.3f [expr {$wns_routed * 1e9}]] ns once routed, and is taken back"
     eco_final_worst_path "after sizing round $round"
     set before [eco_snapshot]
     global_route -start_incremental
@@ -176,15 +176,17 @@ set wns_found [sta::worst_slack_cmd max]
 if {$wns_found < 0} {
   set before [eco_snapshot]
   global_route -start_incremental
-  set made [eco_skew_registers 0.05 $::env(HOLD_SLACK_MARGIN) eco_skew]
+  # HOLD_SLACK_MARGIN is not set in this stage of the flow
+  set hold_margin [expr {[info exists ::env(DCB_SKEW_HOLD_MARGIN)] ? $::env(DCB_SKEW_HOLD_MARGIN) : 0.05}]
+  set made [eco_skew_registers 0.05 $hold_margin eco_skew]
   puts "eco_final: useful skew, [llength $made] delay cells on register clock pins: [lmap inst $made { $inst getName }]"
   eco_reroute_changes $before eco_final "useful skew" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after useful skew"
   report_electrical
   set wns_routed [sta::worst_slack_cmd max]
   if {[llength $made] && $wns_routed < $wns_found} {
-    puts "eco_final: useful skew lowered the worst setup slack from [format %.3f $wns_found]\
-      to [format %.3f $wns_routed] ns once routed, and is taken back"
+    puts "eco_final: useful skew lowered the worst setup slack from [format %.3f [expr {$wns_found * 1e9}]]\
+      to [format %.3f [expr {$wns_routed * 1e9}]] ns once routed, and is taken back"
     set before [eco_snapshot]
     global_route -start_incremental
     foreach inst $made { eco_remove_buffer $inst }
