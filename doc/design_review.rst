@@ -475,13 +475,54 @@ D26 high     A second rebuild from a clean clone of 88b43dd Fixed in part (commi
              stopped in its second round of antenna repair  are removed before detailed routing. Probes on  with the error caught, then
              on a diode it could not legalise (DPL-0036,    the same global route: with the fence made      the flow's later stages on the
              ``ANTENNA_594``). The diode, on the net from   inclusive the stage failed the same way; with   probe's routed database (run
-             ``u_valid_check`` to the scan input of         it removed the stage ran to its end with no     record "Release 1.0")
-             ``u_bist_ctrl/address[4]``, lies in the north  violation and one net over the antenna rule.
-             strip's exclusive fence and joins no group;    The rebuild's top then ended the final stage at
+             ``u_valid_check`` to the scan input of         it removed the stage ran to its end with no     record "Release 1.0"); t40
+             ``u_bist_ctrl/address[4]``, lies in the north  violation and one net over the antenna rule.    (run record "Runs p16 and
+             strip's exclusive fence and joins no group;    The rebuild's top then ended the final stage at t40")
              the nearest rows outside are 796 sites away.   -0.101 ns and stopped on three pins over their
-             The flow's clock tree does not repeat exactly, limits; no rebuild with the fix is signed off.
-             so a rebuild gives another layout (the
-             partition's placement repeated byte for byte,
+             The flow's clock tree does not repeat exactly, limits. On the third rebuild (t40) detailed
+             so a rebuild gives another layout (the         routing with the fix ran to its end with no
+             partition's placement repeated byte for byte,  violation, and the top reached GDS (D27, D28).
              its tree did not; that partition, p15, signs
              off).
+=== ======== ============================================== =============================================== ==============================
+
+Findings from the rebuild of runs p16 and t40
+---------------------------------------------
+
+These came from a rebuild of both levels from an empty build folder (run
+record "Runs p16 and t40").
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D27 high     The top's final stage buffered a net over a    Fixed in the final stage (commits f5a476d,      t40's final stage logs (run
+             limit beside its driver, which cannot mend a   54a4be0, 11b5650): a net over a limit gets a    record "Runs p16 and t40"); a
+             long wire. The scan input of chain 12 is       buffer halfway to the loads that lie over 400   probe of the procedure on
+             buffered at the south edge (1511.9, 5.5 um)    um from its driver, and a small driver          t40's routed database
+             and reaches its first flop,                    (strength 1 or 2) one beside it as well
+             u_axi_slave/req_wdata[13], and an antenna      (eco_buffer_far_loads). After its first pass
+             diode at the north edge, 3.9 mm away: the ECO  t40 had no pin over a limit. Not changed: the
+             stage put one buffer beside the driver in each chain's first flop still lies 3.9 mm from its
+             of its rounds, three in a row, and the slew at port, since chains are stitched by location and
+             the flop stayed at 2.520 to 2.665 ns against   not from their ports.
+             2.507 ns; held_q[3] of a weighting unit (2.1
+             mm to u_ref_select) stayed at 604.7 of 600 fF.
+             The stage stopped on them in t39, and t40
+             repeated it.
+D28 high     Sizing in the final stage is undone by         Open. Commits f5a476d to 42834d7: a sizing      t40's final stage logs and its
+             routing: in round 0 of t39 and t40 the resized round is kept only if the routed worst slack    sign-off (run record "Runs p16
+             paths read +0.200 ns before their nets were    rises, and none runs by default; registers that and t40"); the skew procedure
+             routed again and -0.235 ns after, since the    still end a setup miss get a delay cell on      on t40's routed database with
+             net from rebuffer3898 (an sg13g2_buf_16 at the their clock pin where their hold and the paths  placement parasitics
+             AXI slave) to u_regfile/fanout2159 came back   they launch keep 0.05 ns (useful skew), kept
+             at 587 fF against 422 fF (its stage 0.805      only if the routed slack rises. On t40 that
+             against 0.376 ns). A third round made t37      took setup from -0.407 to -0.142 ns: the hold
+             worse, two did not close t39, and on t40 the   of core_rdata[13] and [14] stopped their delay,
+             second round lowered the routed slack from     and u_rank/operand[18] was refused on hold. Why
+             -0.244 to -0.315 ns. The worst paths start at  the rerouted net grows is not traced, and the
+             u_axi_slave/req_write (axi_clk, clock at 4.30  bridge's read path is not changed.
+             ns) and end at u_reg_bridge/core_rdata
+             (core_clk, 3.92 ns): the ECO stage matches the
+             two clocks by the means of the two units and
+             leaves 0.39 ns of skew at these registers.
 === ======== ============================================== =============================================== ==============================

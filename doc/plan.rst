@@ -1258,7 +1258,16 @@ setup miss, judged on the extraction, and routes their nets again: on t33's
 database one round took setup to +0.046 ns (run t35, the first SIGNOFF PASS
 of the top), and on the rebuild from synthesis two rounds took it from
 -0.125 to +0.080 ns (run t38, signed off for release 1.0); a third round made
-it worse (t37).
+it worse (t37). Since run t40 a round is kept only if the routed worst slack
+rises (else its cells get their former masters back), and there are at most
+two. A net over a slew or capacitance limit gets its buffer halfway to the
+loads that lie over 400 um from its driver, where a buffer beside the driver
+cannot mend the wire (the scan input of chain 12 runs 3.9 mm to its first
+flop, run t40). Registers that still end a setup miss then get a delay cell
+on their clock pin, the smallest that brings the path to +0.05 ns, where
+their hold and the paths that they launch keep 0.05 ns (useful skew); the
+step is kept only if the routed slack rises. The run record "Runs p16 and
+t40" gives the figures.
 
 A fit to the routed top's own wires (0.23 against 0.15 pF/mm on Metal4 at
 the slow corner), repeaters over the partitions sent to their drivers' side,

@@ -39,11 +39,20 @@ after two changes to that stage alone) and signed off at commit 88b43dd.
   macros, flat timing across both levels in every mode and corner, the SRAM
   path report and the utilization, channel and hold-cell report
   (`runs/reports/t38_netlist_sim_and_reports_88b43dd.txt`).
-* A second rebuild from a clean clone of 88b43dd did not reach GDS: the
-  flow's clock tree does not repeat exactly, and on the new layout the top's
-  detailed routing stopped on an antenna diode that it could not legalise
-  inside the north strip's fence (design review D26). So `make signoff` from
-  a clean checkout is not shown to give this layout again, nor to sign off.
+* Rebuilds do not yet sign off the top. A second rebuild from a clean
+  clone of 88b43dd did not reach GDS (design review D26). A third, from an
+  empty build folder on a new machine (run record "Runs p16 and t40"),
+  gave a partition that signs off (p16, SIGNOFF PASS, setup +0.216 ns) and
+  a top that repeated the second rebuild's to the last digit up to its
+  final stage. That stage was changed four times while it ran (D27, D28).
+  The top's sign-off of that build (run t40, at commit 42834d7) fails on
+  slack alone: setup misses by 0.142 ns on 3 endpoints at the slow corner,
+  from `u_axi_slave/req_write` to `u_reg_bridge/core_rdata[13]`, in the
+  func, capture and bist modes; every other check that had ended when this
+  was written passed, lvs included, and drc had not ended
+  (`runs/reports/t40_dcb_signoff.txt`). So `make signoff` from a clean
+  checkout does not yet give SIGNOFF PASS for `dcb`; release 1.0 stays the
+  signed-off layout.
 * Earlier, the top signed off on run t35 (t33's database given to the final
   stage once more; setup +0.046 ns) and the partition on run p13.
 
@@ -76,13 +85,11 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 Open items:
 
 * A rebuild does not repeat the release's layout: the flow's clock tree
-  differs from build to build, and on the second rebuild the top's detailed
-  routing stopped on an antenna diode inside the north strip's fence
-  (DPL-0036, design review D26). Since commit f1a92d9 the flow removes that
-  fence before detailed routing; on the second rebuild's global route the
-  stage then ran to its end with no violation (a probe with the same code).
-  No rebuild with it has been signed off; the run record "Release 1.0" says
-  how far the second rebuild went.
+  differed between the first and second rebuilds (the third repeated the
+  second), and on the second the top's detailed routing stopped on an
+  antenna diode inside the north strip's fence (DPL-0036, design review
+  D26). Since commit f1a92d9 the flow removes that fence before detailed
+  routing, and t40's detailed routing ran to its end with no violation.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
   timing on the release (t38 and p14) misses setup by 0.160 ns on 12
@@ -93,12 +100,19 @@ Open items:
   (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). No
   closure against those views was tried. That difference of views was the
   untraced gap between flat timing and each level alone (D23).
-* The number of sizing rounds (two) is fixed from one rebuild; a round is
-  not kept or dropped by its result after routing. On the second rebuild
-  the top came out of the ECO stage at -0.935 ns (first rebuild -0.619 ns)
-  and -0.101 ns after both sizing rounds, and its final stage stopped on
-  three pins over their slew or capacitance limits (run record "Release
-  1.0"): the top's closure does not repeat from build to build.
+* The top's closure does not repeat from build to build. On the second and
+  third rebuilds the top came out of the ECO stage at -0.935 ns (first
+  rebuild -0.619 ns). Routing the final stage's sizing again undid most of
+  it (D28), so no sizing round runs now, and the bridge's registers get
+  useful skew instead, limited by their hold: on t40 it took setup from
+  -0.407 to -0.142 ns, and the hold of `core_rdata[13]` and `[14]` stopped
+  their clock delay (design review D28). The skew between the AXI slave's
+  clock and the bridge's (0.39 ns at these registers) and the growth of
+  rerouted nets are not fixed at their cause.
+* The scan input of chain 12 runs 3.9 mm from its port at the south edge
+  to its first flop at the north edge; the final stage now buffers such
+  nets halfway, but the chains are stitched by location and not from their
+  ports (D27).
 * The router's incremental passes drop pin connections of clock trunk nets
   (18 to 22 nets in each ECO routing, design review D12); the ECO stages
   find them in the extraction and route them again. Why is not traced.
