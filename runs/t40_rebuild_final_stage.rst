@@ -123,6 +123,20 @@ while t40 was built. Each version ran from the same saved input,
    clock now at 4.183 ns), total -0.267 ns, hold +0.042 ns, with no pin over
    a limit, and the flow streamed the GDS of run t40.
 
+A probe of the same stage with one sizing round
+-----------------------------------------------
+
+The stage at 42834d7 with ``DCB_ECO_SIZE_ROUNDS=1`` on make's command
+line, from the same saved input in a copy of the build, at six threads
+(the flow's other runs here use eight): after the first pass -0.407 ns,
+after sizing round 0 -0.244 ns (as in version 4), then useful skew on seven
+of ``u_reg_bridge``'s ``core_rdata`` registers, where ``[13]`` and ``[14]``
+again stopped at the second delay cell on hold; routed and extracted it
+ended at setup +0.003 ns, hold +0.042 ns, with no pin over a limit, in
+1,978 s. Commit 0000000 makes one round the flow's default. That layout
+was not streamed or signed off, and a run at eight threads need not repeat
+it.
+
 Sign-off and the project's checks of t40
 ----------------------------------------
 

@@ -187,10 +187,11 @@ export DCB_ECO_SIZE_MARGIN ?= 0.2
 # second +0.150 and +0.080 ns; a third read +0.201 ns before routing and
 # -0.067 ns after, with a flop's output over its capacitance limit (run t37).
 # On t40 the first round took the routed slack from -0.407 to -0.244 ns and
-# the second lowered it to -0.315 ns and was taken back; each round routes
-# once or twice at 12 to 15 minutes, and the useful-skew step after them
-# serves the bridge's registers directly, so no round runs.
-export DCB_ECO_SIZE_ROUNDS ?= 0
+# the second lowered it to -0.315 ns and was taken back. Without a round,
+# the useful-skew step ended at -0.142 ns (t40); after one round it ended
+# at +0.003 ns (a probe of the stage on t40's input at six threads, run
+# record "Runs p16 and t40"), so one round runs.
+export DCB_ECO_SIZE_ROUNDS ?= 1
 # Delay cells that the final stage may put on a register's clock pin for
 # useful skew, smallest first (eco_skew_registers in flow/eco_procs.tcl).
 export DCB_SKEW_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
