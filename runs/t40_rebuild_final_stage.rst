@@ -133,7 +133,7 @@ after sizing round 0 -0.244 ns (as in version 4), then useful skew on seven
 of ``u_reg_bridge``'s ``core_rdata`` registers, where ``[13]`` and ``[14]``
 again stopped at the second delay cell on hold; routed and extracted it
 ended at setup +0.003 ns, hold +0.042 ns, with no pin over a limit, in
-1,978 s. Commit 0000000 makes one round the flow's default. That layout
+1,978 s. Commit ffc4d40 makes one round the flow's default. That layout
 was not streamed or signed off, and a run at eight threads need not repeat
 it.
 
