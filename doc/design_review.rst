@@ -511,18 +511,18 @@ D27 high     The top's final stage buffered a net over a    Fixed in the final s
              repeated it.
 D28 high     Sizing in the final stage is undone by         Open. Commits f5a476d to 42834d7: a sizing      t40's final stage logs and its
              routing: in round 0 of t39 and t40 the resized round is kept only if the routed worst slack    sign-off (run record "Runs p16
-             paths read +0.200 ns before their nets were    rises, and none runs by default; registers that and t40"); the skew procedure
-             routed again and -0.235 ns after, since the    still end a setup miss get a delay cell on      on t40's routed database with
-             net from rebuffer3898 (an sg13g2_buf_16 at the their clock pin where their hold and the paths  placement parasitics
-             AXI slave) to u_regfile/fanout2159 came back   they launch keep 0.05 ns (useful skew), kept
-             at 587 fF against 422 fF (its stage 0.805      only if the routed slack rises. On t40 that
-             against 0.376 ns). A third round made t37      took setup from -0.407 to -0.142 ns: the hold
-             worse, two did not close t39, and on t40 the   of core_rdata[13] and [14] stopped their delay,
-             second round lowered the routed slack from     and u_rank/operand[18] was refused on hold. Why
-             -0.244 to -0.315 ns. The worst paths start at  the rerouted net grows is not traced, and the
-             u_axi_slave/req_write (axi_clk, clock at 4.30  bridge's read path is not changed.
-             ns) and end at u_reg_bridge/core_rdata
-             (core_clk, 3.92 ns): the ECO stage matches the
-             two clocks by the means of the two units and
+             paths read +0.200 ns before their nets were    rises; registers that still end a setup miss    and t40"); the skew procedure
+             routed again and -0.235 ns after, since the    get a delay cell on their clock pin where their on t40's routed database with
+             net from rebuffer3898 (an sg13g2_buf_16 at the hold and the paths they launch keep 0.05 ns     placement parasitics; the
+             AXI slave) to u_regfile/fanout2159 came back   (useful skew), kept only if the routed slack    probe's log
+             at 587 fF against 422 fF (its stage 0.805      rises. On t40, with no sizing round, that took
+             against 0.376 ns). A third round made t37      setup from -0.407 to -0.142 ns: the hold of
+             worse, two did not close t39, and on t40 the   core_rdata[13] and [14] stopped their delay,
+             second round lowered the routed slack from     and u_rank/operand[18] was refused on hold. A
+             -0.244 to -0.315 ns. The worst paths start at  probe with one round ended at +0.003 ns (six
+             u_axi_slave/req_write (axi_clk, clock at 4.30  threads, not signed off), and one round is the
+             ns) and end at u_reg_bridge/core_rdata         default since ffc4d40. Why the rerouted net
+             (core_clk, 3.92 ns): the ECO stage matches the grows is not traced, and the bridge's read path
+             two clocks by the means of the two units and   is not changed.
              leaves 0.39 ns of skew at these registers.
 === ======== ============================================== =============================================== ==============================

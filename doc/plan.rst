@@ -1259,8 +1259,8 @@ database one round took setup to +0.046 ns (run t35, the first SIGNOFF PASS
 of the top), and on the rebuild from synthesis two rounds took it from
 -0.125 to +0.080 ns (run t38, signed off for release 1.0); a third round made
 it worse (t37). Since run t40 a round is kept only if the routed worst slack
-rises (else its cells get their former masters back), and there are at most
-two. A net over a slew or capacitance limit gets its buffer halfway to the
+rises (else its cells get their former masters back), and one runs by
+default (on t40 a second lowered the routed slack and was taken back). A net over a slew or capacitance limit gets its buffer halfway to the
 loads that lie over 400 um from its driver, where a buffer beside the driver
 cannot mend the wire (the scan input of chain 12 runs 3.9 mm to its first
 flop, run t40). Registers that still end a setup miss then get a delay cell

@@ -103,10 +103,13 @@ Open items:
 * The top's closure does not repeat from build to build. On the second and
   third rebuilds the top came out of the ECO stage at -0.935 ns (first
   rebuild -0.619 ns). Routing the final stage's sizing again undid most of
-  it (D28), so no sizing round runs now, and the bridge's registers get
-  useful skew instead, limited by their hold: on t40 it took setup from
-  -0.407 to -0.142 ns, and the hold of `core_rdata[13]` and `[14]` stopped
-  their clock delay (design review D28). The skew between the AXI slave's
+  it (D28), and the bridge's registers now get useful skew, limited by their
+  hold: on t40, without a sizing round, it took setup from -0.407 to
+  -0.142 ns, and the hold of `core_rdata[13]` and `[14]` stopped their clock
+  delay (design review D28). A probe of the stage with one sizing round
+  ended at +0.003 ns (six threads; not streamed or signed off), and one
+  round is now the default (commit ffc4d40); no build with it is signed
+  off. The skew between the AXI slave's
   clock and the bridge's (0.39 ns at these registers) and the growth of
   rerouted nets are not fixed at their cause.
 * The scan input of chain 12 runs 3.9 mm from its port at the south edge
