@@ -141,18 +141,32 @@ Sign-off and the project's checks of t40
 ----------------------------------------
 
 ``signoff run signoff/dcb.toml`` at 42834d7
-(``runs/reports/t40_dcb_signoff.txt``): slack fails on setup, -0.142 ns on
-3 of 7,438 endpoints at the slow corner in the func, capture and bist
-modes, from ``u_axi_slave/req_write`` to ``u_reg_bridge/core_rdata[13]``;
-the flow's extraction had read the same figure. Every other check that had
-ended when this was written passed, lvs included; drc had not ended.
+(``runs/reports/t40_dcb_signoff.txt``): SIGNOFF FAIL, 28 checks passed,
+drc (all decks, 3,147 s) and lvs among them; three failed:
+
+- slack: setup -0.142 ns on 3 of 7,438 endpoints at the slow corner in the
+  func, capture and bist modes, from ``u_axi_slave/req_write`` to
+  ``u_reg_bridge/core_rdata[13]``; the flow's extraction had read the same
+  figure. Hold +0.042 ns.
+- levels: "branch_pair: no run of its own has judged this GDS", and record:
+  power 33.585 mW against the recorded 199.53 mW (and the setup figure).
+  The top's run was started at 04:48, four minutes before the partition's
+  own run under ``build/signoff`` wrote its report (PASS, the same GDS,
+  streamed at 00:42 and not again), so the top's run read no partition run
+  and counted no partition power. ``make signoff`` runs the partition
+  first; this session overlapped them to save time, and had no time to run
+  the top again.
 
 ``make -k netlist-sim reports`` on t40's and p16's sign-off netlists and
 parasitics: scan shift passes through all 16 chains, the four-state reset
 simulation passes, memory BIST passes all 20 macros in 5,142 cycles, and
-each bad input fails. Flat timing across both levels misses setup at the
-slow corner by the same 0.142 ns (func mode: 3 failing endpoints, hold
-+0.187 ns there), and is met at the typical corner (+1.645 ns).
+each bad input fails (``runs/reports/t40_netlist_sim_and_reports.txt``).
+Flat timing across both levels misses setup at the slow corner by the same
+0.142 ns in the func, capture and bist modes (3 endpoints each) and meets
+setup and hold everywhere else (hold +0.042 ns at the fast corner). Every
+SRAM path keeps at least 0.2 ns; 804 delay cells and 18 hold buffers in the
+partition. The make ended with status 0: the flat timing report states a
+miss but does not fail on it.
 
 The worst paths, read from the stage's own reports (``eco_final: before
 sizing round N, worst setup path``):

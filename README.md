@@ -48,9 +48,10 @@ after two changes to that stage alone) and signed off at commit 88b43dd.
   The top's sign-off of that build (run t40, at commit 42834d7) fails on
   slack alone: setup misses by 0.142 ns on 3 endpoints at the slow corner,
   from `u_axi_slave/req_write` to `u_reg_bridge/core_rdata[13]`, in the
-  func, capture and bist modes; every other check that had ended when this
-  was written passed, lvs included, and drc had not ended
-  (`runs/reports/t40_dcb_signoff.txt`). So `make signoff` from a clean
+  func, capture and bist modes, and flat timing reads the same; drc and lvs
+  pass. Its levels and record checks failed too, because its run was
+  started before the partition's own run had written its report (run
+  record) (`runs/reports/t40_dcb_signoff.txt`). So `make signoff` from a clean
   checkout does not yet give SIGNOFF PASS for `dcb`; release 1.0 stays the
   signed-off layout.
 * Earlier, the top signed off on run t35 (t33's database given to the final
