@@ -15,8 +15,9 @@ dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR
 CI = build/ci
 
 # the test command: sources, bench, coverage and mutants at both levels, the
-# partition through placement, and the early sign-off run of every level
-ci: tables function coverage place floorplan-fault early
+# partition through placement, the early sign-off run of every level, and
+# the faults of the flat-timing verdict (no layout needed)
+ci: tables function coverage place floorplan-fault early flat-verdict-fault
 
 # the committed tables equal what their generator writes
 tables:

@@ -266,7 +266,10 @@ Reports
 ``make reports`` runs three reports of the project's own on the sign-off
 outputs. Flat timing links the top's netlist with the four partitions'
 netlists, reads each level's extracted parasitics (the partition's once for
-each instance) and times every mode at every corner, one session each. The
+each instance) and times every mode at every corner, one session each; its
+verdict fails on any setup or hold miss, any failing endpoint, an empty
+figure or a missing session (before this verdict, the report stated a miss
+without failing on it). The
 SRAM path report gives the setup slack of every path into and out of each
 macro at the slow corner in ``func`` against 0.2 ns, and the skew between a
 macro's clock pin and its capture flops against 0.15 ns. The floorplan report
@@ -274,7 +277,9 @@ gives the utilization at the start of placement against 52%, the channels
 against 40 um and the hold cells in each macro band. Each has a ``-fault``
 target that passes only when the report fails on a bad input (a missing
 SPEF, a required slack of 2.0 ns, a wrong utilization target, a moved
-macro or partition).
+macro or partition). The flat-timing verdict's own faults (a table with one
+setup miss, one hold miss, one empty figure, one session left out, each
+against the same table without it) need no layout and run in ``make ci``.
 
 The SRAM path and floorplan reports ran on the partition (run p7, figures in
 the run record) and the floorplan report on the top of run t9 (clean, with a

@@ -17,7 +17,7 @@ OPENROAD = openroad -exit -no_splash
 STA = sta -exit -no_splash
 
 .PHONY: reports flat-timing flat-timing-kit flat-timing-placed sram-paths floorplan-report \
-	reports-fault flat-timing-fault sram-paths-fault floorplan-report-fault FORCE
+	reports-fault flat-timing-fault flat-verdict-fault sram-paths-fault floorplan-report-fault FORCE
 
 reports: flat-timing sram-paths floorplan-report
 
@@ -37,6 +37,7 @@ flat-timing: $(FLAT_SESSIONS)
 	( echo "$(FLAT_HEADER)"; cat $(FLAT_SESSIONS) ) > $(REPORTS)/flat_timing.csv
 	test `wc -l < $(REPORTS)/flat_timing.csv` -eq $(words x $(FLAT_SESSIONS))
 	column -s, -t $(REPORTS)/flat_timing.csv
+	$(call flat_verdict,$(REPORTS)/flat_timing.csv) $(if $(FLAT_ESTIMATE),|| echo "$(FLAT_ESTIMATE): the verdict above does not fail this target")
 
 $(FLAT)/%/summary.csv: FORCE
 	mkdir -p $(@D)
@@ -51,7 +52,8 @@ $(FLAT)/%/summary.csv: FORCE
 # than the flow's, which the flow and sign-off read), to show how far the
 # result depends on the revision. It stands for no sign-off.
 flat-timing-kit:
-	$(MAKE) -f mk/reports.mk flat-timing REPORTS=$(REPORTS)/kit_views STDCELL_VIEWS=kit
+	$(MAKE) -f mk/reports.mk flat-timing REPORTS=$(REPORTS)/kit_views STDCELL_VIEWS=kit \
+		FLAT_ESTIMATE="kit views, no sign-off"
 
 # The same report before routing, on the placed databases with placement
 # parasitics and ideal clocks. It is an estimate and stands for no sign-off.
@@ -64,7 +66,7 @@ flat-timing-placed:
 	FLOW_HOME=$(FLOW_HOME) ODB=$(TOP_RESULTS)/3_place.odb OUT=$(PLACED)/dcb \
 		$(OPENROAD) scripts/reports/placed_parasitics.tcl > $(PLACED)/dcb.log 2>&1
 	$(MAKE) -f mk/reports.mk flat-timing REPORTS=$(PLACED) PARTITION_OUT=$(PLACED)/branch_pair \
-		TOP_OUT=$(PLACED)/dcb CLOCKS=ideal
+		TOP_OUT=$(PLACED)/dcb CLOCKS=ideal FLAT_ESTIMATE="placement estimate, no sign-off"
 
 # setup slack of the partition's SRAM paths, slow corner, functional mode
 SRAM_ODB ?= $(PARTITION_OUT)/layout/final.odb
@@ -92,7 +94,31 @@ floorplan-report:
 
 # Each check must fail on a bad input. A fault target passes when its check
 # fails for the expected reason, and prints the lines that say so.
-flat-timing-fault:
+# The verdict on the table fails on a setup or hold miss, a failing endpoint,
+# an empty field and a missing session, and passes the same table without them.
+FLAT_GOOD = $(FAULTS)/flat_good.csv
+comma = ,
+flat_good_rows = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode),$(corner),0.100,0.000,0.020,0,1.0,0.1,1.0,0.1))
+
+flat_verdict = python3 scripts/reports/flat_verdict.py $(1) "$(FLAT_MODES)" "$(FLAT_CORNERS)"
+
+# $(1) fault name, $(2) sed edit of the good table, $(3) the line expected
+define flat_verdict_fault
+	sed '$(2)' $(FLAT_GOOD) > $(FAULTS)/flat_$(1).csv
+	! $(call flat_verdict,$(FAULTS)/flat_$(1).csv) > $(FAULTS)/flat_$(1).log
+	grep "^FAIL flat timing: $(3)" $(FAULTS)/flat_$(1).log
+endef
+
+flat-verdict-fault:
+	mkdir -p $(FAULTS)
+	printf '%s\n' "$(FLAT_HEADER)" $(flat_good_rows) > $(FLAT_GOOD)
+	$(call flat_verdict,$(FLAT_GOOD))
+	$(call flat_verdict_fault,setup,3s/$(comma)0.100$(comma)/$(comma)-0.001$(comma)/,.* setup worst slack -0.001 ns)
+	$(call flat_verdict_fault,hold,$$s/$(comma)0.020$(comma)0$(comma)/$(comma)-0.002$(comma)1$(comma)/,.* hold worst slack -0.002 ns)
+	$(call flat_verdict_fault,empty,2s/$(comma)0.020$(comma)/$(comma)$(comma)/,.* empty or unreadable)
+	$(call flat_verdict_fault,row,5d,.*: no row)
+
+flat-timing-fault: flat-verdict-fault
 	mkdir -p $(FAULTS)
 	test -f $(TOP_OUT)/layout/final.v -a -f $(PARTITION_OUT)/layout/final.v
 	test -f $(TOP_OUT)/parasitics/slow_1p08V_125C.spef -a -f $(PARTITION_OUT)/parasitics/slow_1p08V_125C.spef
