@@ -509,20 +509,59 @@ D27 high     The top's final stage buffered a net over a    Fixed in the final s
              mm to u_ref_select) stayed at 604.7 of 600 fF.
              The stage stopped on them in t39, and t40
              repeated it.
-D28 high     Sizing in the final stage is undone by         Open. Commits f5a476d to 42834d7: a sizing      t40's final stage logs and its
-             routing: in round 0 of t39 and t40 the resized round is kept only if the routed worst slack    sign-off (run record "Runs p16
-             paths read +0.200 ns before their nets were    rises; registers that still end a setup miss    and t40"); the skew procedure
-             routed again and -0.235 ns after, since the    get a delay cell on their clock pin where their on t40's routed database with
-             net from rebuffer3898 (an sg13g2_buf_16 at the hold and the paths they launch keep 0.05 ns     placement parasitics; the
-             AXI slave) to u_regfile/fanout2159 came back   (useful skew), kept only if the routed slack    probe's log
-             at 587 fF against 422 fF (its stage 0.805      rises. On t40, with no sizing round, that took
-             against 0.376 ns). A third round made t37      setup from -0.407 to -0.142 ns: the hold of
-             worse, two did not close t39, and on t40 the   core_rdata[13] and [14] stopped their delay,
-             second round lowered the routed slack from     and u_rank/operand[18] was refused on hold. A
-             -0.244 to -0.315 ns. The worst paths start at  probe with one round ended at +0.003 ns (six
-             u_axi_slave/req_write (axi_clk, clock at 4.30  threads, not signed off), and one round is the
-             ns) and end at u_reg_bridge/core_rdata         default since ffc4d40. Why the rerouted net
-             (core_clk, 3.92 ns): the ECO stage matches the grows is not traced, and the bridge's read path
-             two clocks by the means of the two units and   is not changed.
-             leaves 0.39 ns of skew at these registers.
+D28 high     Sizing in the final stage is undone by         Worked round, not fixed at the cause. Commits   t40's final stage logs and its
+             routing: in round 0 of t39 and t40 the resized f5a476d to 42834d7: a sizing round is kept only sign-off (run record "Runs p16
+             paths read +0.200 ns before their nets were    if the routed worst slack rises; registers that and t40"); t41's and t42's
+             routed again and -0.235 ns after, since the    still end a setup miss get a delay cell on      final stage and sign-off (run
+             net from rebuffer3898 (an sg13g2_buf_16 at the their clock pin where their hold and the paths  record "Runs t41, p17 and
+             AXI slave) to u_regfile/fanout2159 came back   they launch keep 0.05 ns (useful skew), kept    t42")
+             at 587 fF against 422 fF (its stage 0.805      only if the routed slack rises. On t40, with no
+             against 0.376 ns). A third round made t37      sizing round, that took setup from -0.407 to
+             worse, two did not close t39, and on t40 the   -0.142 ns (hold stopped core_rdata[13] and
+             second round lowered the routed slack from     [14]). With one round, the default since
+             -0.244 to -0.315 ns. The worst paths start at  ffc4d40, the stage ends at +0.003 ns on the
+             u_axi_slave/req_write (axi_clk, clock at 4.30  same input (t41) and on the clean build (t42),
+             ns) and end at u_reg_bridge/core_rdata         both signed off. Why the rerouted net grows is
+             (core_clk, 3.92 ns); this was first read as    not traced, and the bridge's read path is not
+             0.39 ns of skew left by matching the two       changed.
+             units' means, which D29 corrects.
+=== ======== ============================================== =============================================== ==============================
+
+Findings from runs t41, p17 and t42
+-----------------------------------
+
+These came from the top's final stage with one sizing round on t40's saved
+input (t41) and from one ``make signoff`` with the build folder empty at
+the start (p17, t42) (run record "Runs t41, p17 and t42").
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D29 medium   The 0.39 ns between the AXI slave's clock      Open; nothing changed. Ways to cut it: a        A probe on t41's final
+             (4.304 ns) and the bridge's (3.918 ns) on the  shorter tree at the bridge (the taps' target    database with the flow's
+             top's worst path, read in D28 as skew, is      follows the partitions' insertion delay), or a  extraction (latencies at every
+             derate. On run t41's routed top (extracted,    register stage in the bridge's read path (an    register of the two units, and
+             slow corner) the late latency of axi_clk at    architecture change, reviewed first). The read  the worst path to
+             u_axi_slave's 87 registers is 4.080 to 4.112   path itself, from u_axi_slave/req_write through u_reg_bridge/core_rdata[8],
+             ns, and of core_clk at u_reg_bridge's 84       the register file's read multiplexer to         +0.003 ns)
+             registers 4.117 to 4.418 ns (the upper ones    core_rdata (7.7 ns of data delay), still has
+             delayed by the useful-skew step). The path's   weak cells on it after the sizing round: a
+             4.304 and 3.918 ns are those latencies under   nor2_1 and a nand3_1 with 0.67 and 0.72 ns of
+             the SDC's late and early derates of 5%. The    slew.
+             two clocks enter at separate ports, so no
+             common clock path cancels any of it: each path
+             from axi_clk to core_clk gives about 0.4 ns of
+             its 8.68 ns to derate on 4.1 ns of unshared
+             latency, which matching the two units' means
+             cannot recover.
+D30 low      The partition's flow does not repeat exactly   Open; not traced. Each rebuild's partition      The stage checksums of p16 and
+             at a fixed thread count: p17, built at eight   signs off on its own run (p16 +0.216 ns, p17    p17 in their logs (run record
+             threads from the same files as p16, has the    +0.215 ns), and the top's levels check reads    "Runs t41, p17 and t42")
+             same databases up to placement and differs     the partition's own report, so a layout is
+             from the clock-tree stage on, with the same    signed off as built; a rebuild is not promised
+             log lines there, and ends with one             to equal an earlier one byte for byte.
+             timing-repair buffer fewer (4,677 against
+             4,678). The top built on p17's views gave the
+             same routed database as t40 and the same final
+             DEF as t41.
 === ======== ============================================== =============================================== ==============================

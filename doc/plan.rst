@@ -1267,7 +1267,13 @@ flop, run t40). Registers that still end a setup miss then get a delay cell
 on their clock pin, the smallest that brings the path to +0.05 ns, where
 their hold and the paths that they launch keep 0.05 ns (useful skew); the
 step is kept only if the routed slack rises. The run record "Runs p16 and
-t40" gives the figures.
+t40" gives the figures. With one sizing round and the skew step the stage
+takes the rebuilt top from -0.407 ns after its buffer pass to +0.003 ns,
+and one ``make signoff`` from an empty build folder signs off both levels
+with it (runs p17 and t42, commit d2e7628; run record "Runs t41, p17 and
+t42"). About 0.4 ns of each path from axi_clk to core_clk goes to the 5%
+derates on the two clocks' unshared trees of about 4.1 ns (design review
+D29).
 
 A fit to the routed top's own wires (0.23 against 0.15 pF/mm on Metal4 at
 the slow corner), repeaters over the partitions sent to their drivers' side,

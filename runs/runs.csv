@@ -69,3 +69,6 @@ p15,branch_pair,88b43dd (make dcb-final NUM_CORES=8 from a second clean clone),6
 t39,dcb,"88b43dd (the same make) on p15's views",5_2_route (failed),,,,0,,25531,,"detailed routing stopped in the second antenna repair round: DPL-0036 on a diode inside the north strip's fence; with the fence removed (probe, then f1a92d9) routed with no violation, and the later stages read -0.935 ns after the ECO and -0.101 ns after two sizing rounds; the final stage stopped on 3 pins over their limits (runs/release_1_0.rst, design review D26)"
 p16,branch_pair,b0c12d7 (make branch_pair-final NUM_CORES=8 from an empty build folder),6_final,0.216,0.00,0.067,0,0,35634,596860,"within 0.001 ns and 20 um2 of p15; SIGNOFF PASS (runs/t40_rebuild_final_stage.rst)"
 t40,dcb,"b0c12d7 to 42834d7 (make signoff NUM_CORES=8 on p16's views; final stage from its saved input at 42834d7)",6_final,-0.142,-0.267,0.042,0,0,25531,556050,"useful skew on five bridge registers; SIGNOFF FAIL: setup (3 endpoints, u_axi_slave/req_write to u_reg_bridge/core_rdata[13]), and levels and record because the top ran before the partition run had written its report; drc and lvs pass; flat timing the same (runs/t40_rebuild_final_stage.rst)"
+t41,dcb,"d2e7628 (final stage of d2e7628 on t40's saved input, eight threads)",6_final,0.003,0.00,0.042,0,0,25531,556516,"one sizing round (routed -0.407 to -0.244 ns) and useful skew on seven bridge registers; SIGNOFF PASS, 30 checks, lock not compared in its clone (runs/t42_clean_signoff.rst)"
+p17,branch_pair,d2e7628 (make signoff NUM_CORES=8 from an empty build folder),6_final,0.215,0.00,0.067,0,0,35634,596840,"same as p16 up to placement, then one timing-repair buffer fewer; SIGNOFF PASS, 30 checks (runs/t42_clean_signoff.rst)"
+t42,dcb,"d2e7628 (make signoff NUM_CORES=8 from an empty build folder, on p17's views)",6_final,0.003,0.00,0.042,0,0,25531,556516,"one make with no step run by hand; routed database as t40, final DEF as t41; SIGNOFF PASS, 31 checks with lock, levels, drc and lvs (runs/t42_clean_signoff.rst)"

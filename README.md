@@ -20,44 +20,43 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are signed off, and release 1.0 is made
-([doc/release.rst](doc/release.rst)): the partition `branch_pair` of run
-p14 and the top `dcb` of run t38, both built by `make signoff NUM_CORES=8`
-from a clean clone (the top's final stage run again from its saved input
-after two changes to that stage alone) and signed off at commit 88b43dd.
+Both levels are signed off from one `make signoff NUM_CORES=8` with the
+build folder empty at the start (commit d2e7628; run record "Runs t41, p17
+and t42"): the partition `branch_pair` of run p17 and the top `dcb` of run
+t42, each SIGNOFF PASS, and the project's own checks on their netlists
+pass. Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38,
+signed off at commit 88b43dd with `--release` too) stays the released
+layout; no `--release` run was made on p17 and t42.
 
-* Partition, run p14: SIGNOFF PASS (30 checks; setup +0.272 ns, hold
-  +0.065 ns) and `--release` SIGNOFF PASS
+* Partition, run p17: SIGNOFF PASS (30 checks; setup +0.215 ns, hold
+  +0.067 ns) (`runs/reports/p17_branch_pair_signoff.txt`).
+* Top, run t42: SIGNOFF PASS (31 checks, lock, levels, drc with all decks
+  and lvs included; setup +0.003 ns, hold +0.042 ns)
+  (`runs/reports/t42_dcb_signoff.txt`). [signoff/pending](signoff/pending)
+  is empty. The setup margin is thin: the worst paths cross from the AXI
+  clock to the core clock at the register bridge, where about 0.4 ns goes
+  to the derates on two unshared clock trees (design review D29).
+* The project's own checks on those netlists pass, as the last step of the
+  same make: scan shift through all 16 chains, the four-state reset
+  simulation, memory BIST over all 20 macros (5,142 cycles), flat timing
+  across both levels in every mode and corner (setup +0.003 ns, hold
+  +0.042 ns), the SRAM path report (at least +0.968 ns) and the
+  utilization, channel and hold-cell report
+  (`runs/reports/t42_netlist_sim_and_reports.txt`).
+* Release 1.0: partition p14 SIGNOFF PASS (setup +0.272 ns, hold +0.065
+  ns) and top t38 SIGNOFF PASS (31 checks; setup +0.080 ns, hold
+  +0.010 ns), both also `--release` SIGNOFF PASS
   (`runs/reports/p14_branch_pair_signoff_88b43dd.txt`,
-  `p14_branch_pair_release_88b43dd.txt`).
-* Top, run t38: SIGNOFF PASS (31 checks, drc with all decks and lvs
-  included; setup +0.080 ns, hold +0.010 ns) and `--release` SIGNOFF PASS
-  (`runs/reports/t38_dcb_signoff.txt`, `t38_dcb_release.txt`).
-  [signoff/pending](signoff/pending) is empty.
-* The project's own checks on those netlists pass: scan shift through all
-  16 chains, the four-state reset simulation, memory BIST over all 20
-  macros, flat timing across both levels in every mode and corner, the SRAM
-  path report and the utilization, channel and hold-cell report
-  (`runs/reports/t38_netlist_sim_and_reports_88b43dd.txt`).
-* Rebuilds do not yet sign off the top. A second rebuild from a clean
-  clone of 88b43dd did not reach GDS (design review D26). A third, from an
-  empty build folder on a new machine (run record "Runs p16 and t40"),
-  gave a partition that signs off (p16, SIGNOFF PASS, setup +0.216 ns) and
-  a top that repeated the second rebuild's to the last digit up to its
-  final stage. That stage was changed four times while it ran (D27, D28).
-  The top's sign-off of that build (run t40, at commit 42834d7) fails on
-  slack alone: setup misses by 0.142 ns on 3 endpoints at the slow corner,
-  from `u_axi_slave/req_write` to `u_reg_bridge/core_rdata[13]`, in the
-  func, capture and bist modes, and flat timing reads the same; drc and lvs
-  pass. Its levels and record checks failed too, because its run was
-  started before the partition's own run had written its report (run
-  record) (`runs/reports/t40_dcb_signoff.txt`). So `make signoff` from a clean
-  checkout does not yet give SIGNOFF PASS for `dcb`; release 1.0 stays the
-  signed-off layout.
-* Earlier, the top signed off on run t35 (t33's database given to the final
-  stage once more; setup +0.046 ns) and the partition on run p13.
+  `p14_branch_pair_release_88b43dd.txt`, `t38_dcb_signoff.txt`,
+  `t38_dcb_release.txt`, `t38_netlist_sim_and_reports_88b43dd.txt`).
+* Rebuilds before t42 did not sign off the top: the second rebuild of
+  88b43dd reached no GDS (design review D26), and the third (run t40, at
+  commit 42834d7, without a sizing round in its final stage) missed setup
+  by 0.142 ns (`runs/reports/t40_dcb_signoff.txt`, D27, D28). The same
+  saved input given to the final stage of d2e7628 (run t41) signed off
+  with the figures of t42.
 
-The run records "Release 1.0" and "Runs t35 to t38 and p14" give the causes
+The run records "Runs t41, p17 and t42", "Release 1.0" and "Runs t35 to t38 and p14" give the causes
 and figures. Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
 described in `runs/`. Timing from sign-off is with extracted parasitics at
 the slow (1.08 V, 125 C), typical and fast corners, in all four modes, with
@@ -65,32 +64,33 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.680 ns in every mode and corner | setup +0.204 ns, hold +0.067 ns (p13); setup +0.272 ns, hold +0.065 ns (p14) | p13, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0); setup +0.046 ns, hold +0.049 ns (t35); -0.090 ns before sizing (t33) | t38, t35, t33 |
+| core clock, partition | 8.680 ns in every mode and corner | setup +0.215 ns, hold +0.067 ns (p17); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p17, p14 |
+| core clock, top | 8.680 ns in every mode and corner | setup +0.003 ns, hold +0.042 ns (t42, one `make signoff` from an empty build folder); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t42, t38 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,148 cycles in the bench; 5,142 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t38 (88b43dd), t35 |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.945 ns, flop to macro +5.450 ns; clock pin to capture flops within 0.05 ns | p14 |
+| memory BIST | under 40,000 cycles | 5,148 cycles in the bench; 5,142 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t42 (d2e7628), t38 (88b43dd) |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.968 ns, flop to macro +5.561 ns; clock pin to capture flops within 0.05 ns (p17); +0.945 and +5.450 ns (p14) | p17, p14 |
 | partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,634 cells after synthesis, 33,786 logic cells (39,853 placed; 40,261 in p14) with `TAPS` = 4, the smallest | p7, p14 |
-| top size | 12,000 cells (estimate) | 25,531 cells after synthesis, 553,990 um² of cells after routing and the ECO stages (t38); 552,742 um² (t35) | t38, t35 |
+| top size | 12,000 cells (estimate) | 25,531 cells after synthesis, 556,516 um² of cells after routing and the ECO stages (t42); 553,990 um² (t38) | t42, t38 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 843, 843, 843, 844; all 16 shifted in simulation on the routed netlists | p14, t38 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.69 mV); top 0.30% (3.58 mV) | p14, t38 |
-| power | none set | partition 41.5 mW at the typical corner; die 199.6 mW with each partition at its own figure | p14, t38 |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 843, 843, 843, 844; all 16 shifted in simulation on the routed netlists | p14, t38; all 16 shifted on t42 and p17 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06%; top 0.25% (3.04 mV) (p17, t42); 0.06% and 0.30% (p14, t38) | p17, t42, p14, t38 |
+| power | none set | partition 41.5 mW at the typical corner; die 199.6 mW with each partition at its own figure | p17, t42 (the same in p14, t38) |
 | mutants caught | 26 of 30 and 14 of 20 | top 29 and 19; partition 26 and 17 | `make function` on commit 97daa2f |
 | line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | t9, p7 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes), also in the release runs | p14, t38 |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p17, t42; p14, t38 (also in the release runs) |
 
 Open items:
 
 * A rebuild does not repeat the release's layout: the flow's clock tree
-  differed between the first and second rebuilds (the third repeated the
-  second), and on the second the top's detailed routing stopped on an
+  differed between the first and second rebuilds (the third and fourth,
+  t40 and t42, repeated the second), and on the second the top's detailed routing stopped on an
   antenna diode inside the north strip's fence (DPL-0036, design review
   D26). Since commit f1a92d9 the flow removes that fence before detailed
-  routing, and t40's detailed routing ran to its end with no violation.
+  routing, and the detailed routing of t40 and t42 ran to its end with no
+  violation.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
   timing on the release (t38 and p14) misses setup by 0.160 ns on 12
@@ -101,18 +101,16 @@ Open items:
   (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). No
   closure against those views was tried. That difference of views was the
   untraced gap between flat timing and each level alone (D23).
-* The top's closure does not repeat from build to build. On the second and
-  third rebuilds the top came out of the ECO stage at -0.935 ns (first
-  rebuild -0.619 ns). Routing the final stage's sizing again undid most of
-  it (D28), and the bridge's registers now get useful skew, limited by their
-  hold: on t40, without a sizing round, it took setup from -0.407 to
-  -0.142 ns, and the hold of `core_rdata[13]` and `[14]` stopped their clock
-  delay (design review D28). A probe of the stage with one sizing round
-  ended at +0.003 ns (six threads; not streamed or signed off), and one
-  round is now the default (commit ffc4d40); no build with it is signed
-  off. The skew between the AXI slave's
-  clock and the bridge's (0.39 ns at these registers) and the growth of
-  rerouted nets are not fixed at their cause.
+* The top's setup margin is thin and its closure is not robust. On the
+  second and later rebuilds the top came out of the ECO stage at -0.935 ns;
+  the final stage's buffer pass, one sizing round and useful skew on the
+  bridge's registers bring it to +0.003 ns (t41, t42). Routing the sizing
+  round again undoes most of what it gains (design review D28), and the
+  worst paths, from the AXI slave to the register bridge, lose about 0.4 ns
+  to derates on two unshared clock trees of 4.1 ns (D29). Neither is fixed
+  at its cause. The partition's flow does not repeat exactly at a fixed
+  thread count: p17 differs from p16 from its clock-tree stage on, by one
+  repair buffer, and the top did not change.
 * The scan input of chain 12 runs 3.9 mm from its port at the south edge
   to its first flop at the north edge; the final stage now buffers such
   nets halfway, but the chains are stitched by location and not from their
