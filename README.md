@@ -159,8 +159,8 @@ else is installed.
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
 | `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the routed partition; `LAYER_RC_RUN` names the run in its header |
 
-`make ci` took 804 s on a clean clone of commit e6f7509 with an empty HOME,
-on a machine busy with other runs. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
+`.ci/run` (`make ci`) took 783 s on a clean clone of commit 123b68a with an
+empty HOME, on a machine busy with other runs, and passed 8 of 8. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
 the flow's configuration and hooks (`flow/`), the sign-off configuration
