@@ -40,7 +40,13 @@ foreach inst [$block getInsts] {
     incr bits
     set flops [concat $flops [::macro_leaf_flops [$iterm getNet] 0]]
   }
-  set flops [lsort -unique $flops]
+  # handles sort by their address, which changes from run to run, so the
+  # flops are ordered by name
+  set by_name {}
+  foreach flop $flops {
+    dict set by_name [$flop getName] $flop
+  }
+  set flops [lmap flop_name [lsort [dict keys $by_name]] {dict get $by_name $flop_name}]
   if {[llength $flops] < $bits} {
     error "macro_clock_leaves: $name has $bits read-data bits in use and [llength $flops] capture flops"
   }
