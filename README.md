@@ -20,7 +20,19 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are signed off from one `make signoff NUM_CORES=8` with the
+A clean clone of commit ead51aa, built as a new user would (`build/` linked
+to an empty folder, `make signoff NUM_CORES=8`) on another machine of the
+same kind, did not repeat run t42, and make ended with status 2. Its
+partition signed off with other figures (SIGNOFF PASS, 30 checks, setup
++0.196 ns, hold +0.067 ns, 596,750 um² of cells, against +0.215 ns, +0.067
+ns and 596,840 um² in p17). The top's clock tree and routed database
+differed from t42's, and its ECO stage read -1.596 ns on the routed
+database and, after repair, stopped with `eco: scan_in[0] has no cell
+driver`, with seven pins over their limits (`input331/A` on the net of the
+`scan_in[0]` port among them). That build made no top GDS, views or top
+sign-off, so the sign-off below is not yet a property of the repository.
+
+Earlier, both levels were signed off from one `make signoff NUM_CORES=8` with the
 build folder empty at the start (commit d2e7628; run record "Runs t41, p17
 and t42"): the partition `branch_pair` of run p17 and the top `dcb` of run
 t42, each SIGNOFF PASS, and the project's own checks on their netlists
