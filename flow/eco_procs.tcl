@@ -158,10 +158,31 @@ proc eco_route {label drc_report} {
   }
 }
 
+# The driver of a net as {x y master}: a cell's output, or an input port
+# with no master.
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y [[$iterm getInst] getMaster]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] ""]
+    }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
 # One sg13g2_buf_4 beside the driver of each net that the pins lie on, named
-# PREFIX_buffer_N and PREFIX_net_N. Returns the nets.
+# PREFIX_buffer_N and PREFIX_net_N. A buffer beside a port would leave the
+# port's wire as long as before, so a net that a port drives is buffered
+# halfway to its loads instead (eco_buffer_far_loads). Returns the nets.
 proc eco_buffer_drivers {pins prefix} {
   set nets {}
+  set port_pins {}
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   foreach pin $pins {
     set sta_net [get_nets -of_objects [get_pins $pin]]
@@ -170,17 +191,17 @@ proc eco_buffer_drivers {pins prefix} {
       continue
     }
     lappend nets $net
-    set drivers [lmap iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { continue }
-      set iterm
-    }]
-    if {[llength $drivers] != 1} {
-      error "eco: [$net getName] has no cell driver"
+    lassign [eco_driver $net] x y master
+    if {$master eq ""} {
+      lappend port_pins $pin
+      continue
     }
-    lassign [[lindex $drivers 0] getAvgXY] found x y
     insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name ${prefix}_buffer_[llength $nets] -net_name ${prefix}_net_[llength $nets]
+  }
+  if {[llength $port_pins]} {
+    eco_buffer_far_loads $port_pins ${prefix}_port 0
   }
   return $nets
 }
@@ -211,14 +232,7 @@ proc eco_buffer_far_loads {pins prefix {reach_um 400}} {
   set done 0
   foreach net $nets sta_net $sta_nets {
     incr done
-    set drivers [lmap iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { continue }
-      set iterm
-    }]
-    if {[llength $drivers] != 1} {
-      error "eco: [$net getName] has no cell driver"
-    }
-    lassign [[lindex $drivers 0] getAvgXY] found dx dy
+    lassign [eco_driver $net] dx dy master
     set far {}
     set sx 0.0
     set sy 0.0
@@ -249,8 +263,7 @@ proc eco_buffer_far_loads {pins prefix {reach_um 400}} {
       # for the wire up to the new buffer: run t40's first pass left the
       # sg13g2_nor3_2 of u_valid_check/_538_ at 4.47 ns of slew on half of
       # its 1.55 mm wire.
-      set master [[[lindex $drivers 0] getInst] getMaster]
-      if {[$master isBlock] || ![regexp {_[12]$} [$master getName]]} { continue }
+      if {$master eq "" || [$master isBlock] || ![regexp {_[12]$} [$master getName]]} { continue }
       puts "eco: [$net getName] has a small driver ([$master getName]); ${name}_near beside it"
       set name ${name}_near
       set new_net ${new_net}_near
