@@ -46,65 +46,115 @@ proc output_net {inst} {
   return $net
 }
 
-# chains are stitched by location once cells are placed. Flops are walked in
-# a serpentine over 20 um tall strips, one clock domain after the other, and
-# the walk is cut into chains of equal length. Where a chain passes from one
-# clock to the other a lockup latch on the earlier clock holds the bit for
-# half a cycle. A chain never ends on the first stage of a reset synchronizer,
-# whose output must reach only its second stage.
-# At the top the walk takes the west strip, the strips across the die and the
-# east column one after the other, so that a chain crosses the partitions only
-# where it passes from one to the next. A serpentine over the whole width
-# crossed them in every band, on wires that no layer over a partition can
-# carry (global routing overflowed there in run t6).
+# chains are stitched by location once cells are placed. A lockup latch on
+# the earlier clock holds the bit for half a cycle where a chain passes from
+# one clock to the other. A chain never ends on the first stage of a reset
+# synchronizer, whose output must reach only its second stage.
 set west -1
 set east -1
+set north -1
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "branch_pair"} {
     set box [$inst getBBox]
     set west [expr {$west < 0 ? [$box xMin] : min($west, [$box xMin])}]
     set east [expr {max($east, [$box xMax])}]
+    set north [expr {max($north, [$box yMax])}]
   }
 }
 
-set strip [expr {20 * $dbu}]
-set domains {}
+proc by_position {entries index order} {
+  return [lsort -integer -index $index -$order [lsort -integer -index 0 $entries]]
+}
+
+set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
-    continue
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst [clock_root [$inst findITerm CLK]]]
   }
-  set clock [clock_root [$inst findITerm CLK]]
-  lassign [$inst getLocation] x y
-  set region 0
-  if {$west >= 0} {
-    set region [expr {$x < $west ? 0 : ($x >= $east ? 2 : 1)}]
-  }
-  set row [expr {$region * 1000000 + $y / $strip}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend domains $clock [list $row $key $inst]
 }
-set walk {}
-foreach clock [lsort [dict keys $domains]] {
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
-    lappend walk [list [lindex $entry 2] $clock]
+set total [llength $flops]
+set length [expr {$total / $chain_count}]
+set chains {}
+
+if {$west < 0} {
+  # partition: a serpentine over 20 um tall strips, one clock domain after
+  # the other, cut into chains of equal length
+  set strip [expr {20 * $dbu}]
+  set domains {}
+  foreach flop $flops {
+    lassign $flop x y inst clock
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend domains $clock [list $row $key $inst]
+  }
+  set walk {}
+  foreach clock [lsort [dict keys $domains]] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
+      lappend walk [lindex $entry 2]
+    }
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend chains [lrange $walk [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  }
+} else {
+  # Top: the scan ports lie together on the south edge, under the east
+  # column's west side, so each chain leaves its port and comes back to it.
+  # Chain 0 runs up the column's westmost lane, west along the north strip
+  # (AXI flops first) and down the west strip; the other chains go up one
+  # lane of the column and down the next. Lanes are cut by x at equal flop
+  # counts. Walked by location alone, chain 12 began 3.9 mm from its port.
+  set column {}
+  set north_axi {}
+  set north_core {}
+  set west_strip {}
+  # global placement leaves some cells over a partition, and legalization
+  # moves them to the nearer side
+  foreach flop $flops {
+    lassign $flop x y inst clock
+    if {$y >= $north && $clock eq "axi_aclk"} {
+      lappend north_axi $flop
+    } elseif {$y >= $north} {
+      lappend north_core $flop
+    } elseif {$x - $west < $east - $x} {
+      lappend west_strip $flop
+    } else {
+      lappend column $flop
+    }
+  }
+  set column [by_position $column 0 increasing]
+  set first_lane [expr {max(0, $length - [llength $west_strip] - [llength $north_axi] - [llength $north_core])}]
+  set walk [by_position [lrange $column 0 [expr {$first_lane - 1}]] 1 increasing]
+  lappend walk {*}[by_position $north_axi 0 decreasing]
+  lappend walk {*}[by_position $north_core 0 decreasing]
+  lappend walk {*}[by_position $west_strip 1 decreasing]
+  lappend chains [lmap flop $walk {lindex $flop 2}]
+  set rest [lrange $column $first_lane end]
+  set lanes [expr {2 * ($chain_count - 1)}]
+  for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set lane [expr {2 * ($chain - 1)}]
+    set up [lrange $rest [expr {$lane * [llength $rest] / $lanes}] [expr {($lane + 1) * [llength $rest] / $lanes - 1}]]
+    set down [lrange $rest [expr {($lane + 1) * [llength $rest] / $lanes}] [expr {($lane + 2) * [llength $rest] / $lanes - 1}]]
+    set walk [concat [by_position $up 1 increasing] [by_position $down 1 decreasing]]
+    lappend chains [lmap flop $walk {lindex $flop 2}]
   }
 }
 
-# chains of equal length
-set total [llength $walk]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $walk $first $last]
+# no chain ends on a synchronizer's first stage, and each flop is taken
+# with its clock
+set clock_of {}
+foreach flop $flops {
+  dict set clock_of [lindex $flop 2] [lindex $flop 3]
+}
+set chains [lmap members $chains {
   for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $members $index 0] getName]]} {
+    if {![string match *stage1* [[lindex $members $index] getName]]} {
       break
     }
   }
   set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-  lappend chains $members
-}
+  lmap inst $members {list $inst [dict get $clock_of $inst]}
+}]
 
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
