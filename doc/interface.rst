@@ -82,8 +82,26 @@ Byte strobes are honoured for every register. Addresses
 that hold no register read as zero and ignore writes, with response OKAY.
 
 A register write is in effect in the core domain no later than the cycle in
-which ``s_axi_bvalid`` rises. A read returns the register's value in the cycle
-in which the request reached the core domain.
+which ``s_axi_bvalid`` rises: a write to a top register takes effect at the
+second ``core_clk`` edge after the ``axi_clk`` edge at which it was
+accepted. A read of a top register returns its value in the second core
+cycle after the accepting edge. The response follows the accepting edge by a
+fixed number of ``axi_clk`` cycles:
+
+============================================== ===========================
+access                                         ``axi_clk`` cycles to
+                                               ``s_axi_bvalid`` or
+                                               ``s_axi_rvalid``
+============================================== ===========================
+top register, read or write                    2
+partition register, write of both bytes        2
+partition register, read                       3
+partition register, write of one byte          4
+partition register, write of neither byte      2
+============================================== ===========================
+
+An address that holds no register answers as a top register. After a reset
+a read waiting together with a write is accepted first.
 
 The ready outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are
 low while either reset is asserted, so no transfer is accepted while the logic

@@ -454,6 +454,67 @@ The output stream is continuous. From the output of slot 0 on,
 ``out_valid`` is high for one cycle in every slot, with zero data where no
 branch contributes.
 
+Register access
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave in the ``axi_clk`` domain takes one transaction at a
+time. It holds the request (write flag, 12-bit address, 32-bit data and byte
+strobes) in its registers and flips ``req_toggle``. The register bridge in
+the core domain serves a request while ``req_toggle`` differs from its own
+``ack_toggle``, and flips ``ack_toggle`` when it is done, in the same cycle
+in which it becomes idle again. The slave answers at the first ``axi_clk``
+edge at which the two toggles are equal and the bridge is idle.
+
+The two clocks come from one source with aligned rising edges, so the paths
+between them are timed like any other, in one ``core_clk`` period. They run
+from register to register. While idle the bridge loads a copy of the request
+in every cycle, and it decodes the copy in the cycle after the toggles first
+differ, so that the toggle compare drives only the bridge's state. The
+register file is addressed and written from the copy and registers its read
+data beside its read multiplexer, and the bridge takes them into its
+``core_rdata`` a cycle later. The multiplexer, which reads about 430 status
+bits in the east column, is thus timed within the core domain, and the wire
+to the north strip starts and ends at a register. On the AXI side only the
+select between the write and read address lies ahead of the crossing.
+
+Both ends of the crossing keep the die-wide clock latency of about 4 ns. The
+bridge exchanges data with the register file and the partitions' register
+bus in every cycle, so its ``core_clk`` arrival must match theirs, and the
+slave's ``axi_clk`` is matched to the bridge's at the root of ``axi_clk``
+(Clock trees). A short tree at the slave would need about 3 ns of hold delay
+on each of the about 84 crossing nets. With the derates on both unshared trees a
+direct crossing still misses hold by about 0.1 ns, which the flow's hold
+repair pads.
+
+With E0 the ``axi_clk`` edge at which the slave takes a transaction, the
+core cycles from E0 run as follows:
+
+=================================== ==========================================================
+cycle                               bridge
+=================================== ==========================================================
+1                                   request copied, bridge busy
+2                                   top register written and ``ack_toggle`` flipped; or top
+                                    register read into the register file's read register; or
+                                    a partition access issued on the register bus
+3                                   top read: read data into ``core_rdata``, ``ack_toggle``
+                                    flipped; partition write: ``ack_toggle`` flipped
+5 (partition read)                  read data into ``core_rdata``, ``ack_toggle`` flipped
+5, 6 (partition partial write)      merged word written in cycle 5, ``ack_toggle`` flipped in
+                                    cycle 6
+=================================== ==========================================================
+
+A partition answers a read on its ``reg_rdata`` pins two cycles after the
+read strobe, and a write of one byte is a read, a merge and a write of the
+16-bit register. A partition write whose two low strobes are clear is
+acknowledged in cycle 2 without a bus access. The slave answers at the next
+``axi_clk`` edge after the flip, which gives the access times in the
+interface description (AXI4-Lite port).
+
+While the AXI reset is asserted, and in the first cycle after a core reset,
+the bridge sets ``ack_toggle`` to ``req_toggle``, so that a request left over
+from either reset is dropped and never served later. The slave answers
+SLVERR while the core is not up.
+
 Latency
 -------
 

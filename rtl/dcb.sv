@@ -140,6 +140,10 @@ module dcb (
   logic               core_busy;
   logic [31:0]        core_rdata;
   logic               top_access;
+  logic               top_write;
+  logic [9:0]         top_word;
+  logic [31:0]        top_wdata;
+  logic [3:0]         top_wstrb;
   logic [31:0]        top_rdata;
   logic [3:0]         reg_sel;
   logic [5:0]         reg_addr;
@@ -681,6 +685,10 @@ module dcb (
     .core_busy  (core_busy),
     .core_rdata (core_rdata),
     .top_access (top_access),
+    .top_write  (top_write),
+    .top_word   (top_word),
+    .top_wdata  (top_wdata),
+    .top_wstrb  (top_wstrb),
     .top_rdata  (top_rdata),
     .reg_sel    (reg_sel),
     .reg_addr   (reg_addr),
@@ -695,10 +703,10 @@ module dcb (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .access          (top_access),
-    .write           (req_write),
-    .word            (req_addr[11:2]),
-    .wdata           (req_wdata),
-    .wstrb           (req_wstrb),
+    .write           (top_write),
+    .word            (top_word),
+    .wdata           (top_wdata),
+    .wstrb           (top_wstrb),
     .rdata           (top_rdata),
     .miss            (miss),
     .status_eligible (status_eligible),

@@ -42,6 +42,7 @@ module dcb_regfile (
   logic        config_clk;
   logic [7:0]  err;
   logic        cfg_err;
+  logic [31:0] read_value;
 
   assign write_ctrl = access && write && word == 10'h001;
   assign write_delay = access && write && word == 10'h002;
@@ -101,27 +102,36 @@ module dcb_regfile (
 
   assign bist_start = write_bist && wstrb[0] && wdata[0];
 
-  // read data
+  // read data, registered here beside the multiplexer so that the wire to
+  // the bridge starts at a register
   always_comb begin
-    rdata = '0;
+    read_value = '0;
     case (word)
-      10'h000: rdata = BLOCK_ID;
-      10'h001: rdata = {20'd0, cfg_margin, 4'd0, cfg_k};
-      10'h002: rdata = {22'd0, cfg_delay};
-      10'h003: rdata = {7'd0, cfg_err, 3'd0, status_ref, status_lock, status_none,
-                        status_eligible, err};
-      10'h004: rdata = {21'd0, status_peak};
-      10'h006: rdata = {29'd0, |bist_fail, bist_running, bist_done};
-      10'h007: rdata = {12'd0, bist_fail};
-      10'h018: rdata = {13'd0, status_recip};
+      10'h000: read_value = BLOCK_ID;
+      10'h001: read_value = {20'd0, cfg_margin, 4'd0, cfg_k};
+      10'h002: read_value = {22'd0, cfg_delay};
+      10'h003: read_value = {7'd0, cfg_err, 3'd0, status_ref, status_lock, status_none,
+                             status_eligible, err};
+      10'h004: read_value = {21'd0, status_peak};
+      10'h006: read_value = {29'd0, |bist_fail, bist_running, bist_done};
+      10'h007: read_value = {12'd0, bist_fail};
+      10'h018: read_value = {13'd0, status_recip};
       default: begin
         if (word[9:3] == 7'h01) begin
-          rdata = {16'd0, status_weight[word[2:0]]};
+          read_value = {16'd0, status_weight[word[2:0]]};
         end else if (word[9:3] == 7'h02) begin
-          rdata = {1'b0, status_q[word[2:0]]};
+          read_value = {1'b0, status_q[word[2:0]]};
         end
       end
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (access && !write) begin
+      rdata <= read_value;
+    end
   end
 
 endmodule
