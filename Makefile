@@ -9,15 +9,17 @@ TOP_LOGS = build/dcb/logs/ihp-sg13g2/dcb/base
 branch_pair_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/branch_pair/config.mk WORK_HOME=$(CURDIR)/build/branch_pair
 dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR)/build/dcb
 
-.PHONY: ci tables function early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
+.PHONY: ci tables function axi-timing axi-timing-fault early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
 	dcb-synth dcb-place dcb-report images images-routed clean all branch_pair-final dcb-final signoff layer-rc
 
 CI = build/ci
 
 # the test command: sources, bench, coverage and mutants at both levels, the
 # partition through placement, the early sign-off run of every level, and
-# the faults of the flat-timing verdict (no layout needed)
-ci: tables function coverage place floorplan-fault early flat-verdict-fault
+# the faults of the flat-timing verdict and of the Liberty comparison (no
+# layout needed)
+ci: tables function axi-timing axi-timing-fault coverage place floorplan-fault early flat-verdict-fault \
+	liberty-compare-fault
 
 # the committed tables equal what their generator writes
 tables:
@@ -40,6 +42,18 @@ floorplan-fault: branch_pair-place
 early: branch_pair-abstract dcb-synth
 	signoff run signoff/branch_pair.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(CI)/branch_pair_early
 	signoff run signoff/dcb.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/dcb_early
+
+# AXI access times of the interface description, on the RTL; the test must
+# fail on a wrong figure
+axi-timing:
+	bash tests/cases/axi_timing/run.sh $(CURDIR)/$(CI)/axi_timing
+
+axi-timing-fault:
+	mkdir -p $(CI)/axi_timing_fault
+	sed 's/= .{2, 2, 2, 3, 4, 2};/= '"'"'{2, 2, 2, 3, 5, 2};/' tests/cases/axi_timing/axi_timing_tb.sv > $(CI)/axi_timing_fault/axi_timing_tb.sv
+	! cmp -s $(CI)/axi_timing_fault/axi_timing_tb.sv tests/cases/axi_timing/axi_timing_tb.sv
+	! bash tests/cases/axi_timing/run.sh $(CURDIR)/$(CI)/axi_timing_fault $(CURDIR)/$(CI)/axi_timing_fault/axi_timing_tb.sv > $(CI)/axi_timing_fault/run.out 2>&1
+	grep -q "write of one byte took 4 cycles, expected 5" $(CI)/axi_timing_fault/run.out
 
 # partition through placement, with the checks that CI holds it to
 place: branch_pair-place

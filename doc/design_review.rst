@@ -565,3 +565,133 @@ D30 low      The partition's flow does not repeat exactly   Open; not traced. Ea
              same routed database as t40 and the same final
              DEF as t41.
 === ======== ============================================== =============================================== ==============================
+
+Review of the register bridge change
+------------------------------------
+
+The change of the register bridge (D34) was reviewed against the
+requirements and the changed specification (Register access, and the
+interface description's AXI4-Lite port and resets) alone, by working the
+accesses and resets cycle by cycle, before it was built. The review found
+the cycle table and the access times consistent. Its findings below were
+answered in the specification, in the RTL (B5, B6) or left as they were,
+with the reason.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+B1  high     A core reset alone: the plan gave no rule that Held by the design, now written in the plan: in ``test=core_reset`` of the
+             brings the toggles back in step, so the last   the first cycle after a core reset the bridge   locked bench passes on the RTL
+             request (a one-byte write, or BIST start)      sets ack_toggle to req_toggle, so a left-over   of 33c916f: DELAY, written
+             could be served again after the reset, and a   request is dropped, and the slave answers       last before the reset, reads
+             request cut by the reset answered OKAY.        SLVERR while the core is not up.                its reset value after it, and
+                                                                                                            a write cut by the reset is
+                                                                                                            not performed
+B2  high     An AXI reset alone: with the request registers Held by the design, now in the plan: while the  ``test=axi_reset`` passes on
+             kept, a stale write could be copied and served AXI reset is asserted the bridge sets           the RTL; its last write before
+             after the reset.                               ack_toggle to req_toggle, and the slave clears  the AXI reset leaves the
+                                                            its toggle and request registers. The bridge    register's value as it was, so
+                                                            copies req_toggle back, never its inverse, so a it would not show a replay
+                                                            toggle reset in mid-access does not start a
+                                                            request.
+B3  medium   A core reset pulse of one cycle may be missed  Not changed: the synchronizers and their timing none
+             by the slave, whose ready outputs then never   (interface, Resets) are as before this change.
+             fall.
+B4  medium   The AXI reset is synchronized on assertion, so Not changed: the interface states the fourth    none
+             bvalid and rvalid stay high for three edges    edge. Listed as an integration note of the
+             after axi_aresetn falls, where AXI asks for    port.
+             low outputs during reset.
+B5  medium   The read path from the bridge's copy through   The register file registers its read data       Locked bench on the RTL;
+             the register file's multiplexer back to        beside the multiplexer in cycle 2, and the      timing of build r1 (run record
+             core_rdata is still one core cycle, with the   bridge takes them in cycle 3; the slave still   "Builds r1 and r2")
+             wire from the north strip to the east column   answers at the second edge.
+             and back on it (about 7.5 ns against 7.66 ns).
+B6  low      The toggle compare drove the load enable of    The copies load in every idle cycle, and the    Locked bench on the RTL; the
+             about 49 copy flops, so logic remained on the  compare drives only the bridge's state.         crossing paths of build r1
+             crossing.
+B7  low      The direct crossings miss hold by about 0.1 ns The flow's hold repair pads them, written in    Hold of build r1
+             at the fast corner under the derates on the    the plan.
+             two unshared trees.
+B8  low      The plan's "ready outputs low before the core  The plan's section no longer says it; the       none
+             enters reset" cannot be met in one phase.      interface keeps "at or before".
+B9  low      The plan did not say when the bridge's busy    It falls with the flip of ack_toggle, now       ``tests/cases/axi_timing``
+             flag falls, on which the access times rest.    written.
+B10 low      Writes with the low strobes clear to a         Rows and a sentence added to the interface      ``tests/cases/axi_timing``
+             partition, and unmapped addresses, were        (AXI4-Lite port).
+             missing from the access times.
+B11 low      The cycle in which a top write takes effect    The second core_clk edge after the accepting    ``tests/cases/axi_timing``
+             was not given.                                 edge, now in the interface.
+B12 low      The order of a read and a write waiting        The read is accepted first, now in the          none
+             together after a reset was not given.          interface.
+=== ======== ============================================== =============================================== ==============================
+
+Findings for release 1.1
+------------------------
+
+These came from a clean build of commit ead51aa on another machine, which
+did not repeat runs p17 and t42, and from probes on the databases of p17 and
+t42.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+D31 high     Builds did not repeat. Stage checksums of t42  The flops are ordered by name (commit 9c620d0). Four runs of the stage (two
+             and p17 against those of a clean build of      No other script of the flow sorts handles;      checkouts, four and eight
+             ead51aa on another machine agree up to         dictionaries keep the order of insertion, which threads) gave one database
+             placement at both levels and differ from the   follows the database.                           (eb532f84...); two checkouts
+             partition's clock-tree stage on (and, on the                                                   at different paths then gave
+             partition's views, from the top's resizer                                                      equal checksums for every
+             stage on). Two runs of the partition's                                                         partition stage from the clock
+             clock-tree stage on one placement, in two                                                      tree to the final DEF (probe
+             checkouts at the same time, gave two                                                           runs f1A and f1B); both levels
+             databases, and runs at one and eight threads                                                   in builds r1 and r2 (run
+             differed again. A probe writing a checksum                                                     record "Builds r1 and r2")
+             after each step found the first difference
+             after the SRAM clock leaves
+             (flow/macro_clock_leaves.tcl): the capture
+             flops were sorted with lsort -unique on their
+             handles, whose text is a memory address, so
+             the order in which they were moved to the leaf
+             net changed from run to run, and the tree
+             builder followed it.
+D32 high     The buffer that the flow puts on each port     Every port buffer is moved beside its port      Placement of t42's input with
+             stood beside the port's loads: on t42          ahead of the resizer (flow/buffer_inputs.tcl),  the change: every signal
+             scan_in[0] drove 3.0 mm of wire into an        so the long wire has a cell driver and gets     port's farthest pin within 25
+             sg13g2_buf_1 (input331) at u_pair0, and 16     repeaters; the ECO procedures buffer a          um (only the two clock ports
+             signal ports had a pin over 500 um away. The   port-driven net halfway to its loads instead of farther); a probe of
+             resizer leaves a port-driven wire alone, and   stopping (flow/eco_procs.tcl) (commit 6247790). eco_buffer_drivers on t42's
+             the ECO stage of a clean build of ead51aa                                                      routed top buffered scan_in[0]
+             stopped on it (eco: scan_in[0] has no cell                                                     at (1525, 1463) um; builds r1
+             driver), with input331/A over its slew limit.                                                  and r2
+D33 medium   The top's chains were stitched by location     Each chain leaves its port and comes back       Placement of t42's input with
+             from the AXI slave on, so chain 12 began 4.3   (flow/scan_stitch.tcl, commit dad52c6): chain   the change: first flop 96 to
+             mm from its port (u_axi_slave/req_wdata[13])   12 up the column's westmost lane, across the    765 um from its port, last
+             and the last flops of chains 13 to 15 lay 2.1  north strip, AXI flops first, and down the west flop 548 to 1,810 um, 88.6 mm
+             to 4.0 mm from theirs (D27).                   strip; the others up one lane of the column and of chain wire against 116.9
+                                                            down the next, lanes cut by x at equal counts.  mm, 843, 843, 843 and 844
+                                                                                                            flops, two lockup latches;
+                                                                                                            chain table of the test
+                                                                                                            description from the next
+                                                                                                            release build
+D34 high     The top's worst paths crossed from axi_clk to  The bridge copies the request before decoding   Locked bench, coverage and
+             core_clk through the register file's read      it and the register file registers its read     mutants on the RTL;
+             multiplexer, 7.7 ns of data delay with 0.39 ns data (commit 33c916f), reviewed as a change of  ``tests/cases/axi_timing``;
+             of derate on the unshared trees (D28, D29).    the architecture (Review of the register bridge timing of builds r1 and r2
+                                                            change). Both trees keep their die-wide
+                                                            latency, for the reason given in the
+                                                            specification (Register access).
+D35 medium   Flat timing with the kit's later standard-cell Open. The flow and sign-off read the platform's Comparison reports of the
+             views (0.1.4) misses setup and hold (D24).     views. Closing against both sets needs the flow three corners; the fault test
+             scripts/compare_liberty.py, run on the slow,   to repair against the later views' ranges too;  of the script
+             typical and fast corners of both sets, finds   not tried. Whether the ranges explain all of    (tests/cases/liberty_compare)
+             the timing tables almost equal (at most 14.7   the misses was not measured.
+             ps, a21oi_1, slow corner; 10 cells over 1 ps),
+             and the input capacitance ranges widened: 392
+             of 412 ranges that were single values in 0.1.3
+             now span up to 65% (sg13g2_slgcp_1 GATE +65%,
+             nor2_1 +14 to +21%, nand3_1 +12 to +28%,
+             buffers +6 to +12%). The timer takes the upper
+             end for setup and the lower for hold, so the
+             later views load every net more for setup and
+             less for hold.
+=== ======== ============================================== =============================================== ==============================

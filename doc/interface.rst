@@ -85,13 +85,14 @@ A register write is in effect in the core domain no later than the cycle in
 which ``s_axi_bvalid`` rises: a write to a top register takes effect at the
 second ``core_clk`` edge after the ``axi_clk`` edge at which it was
 accepted. A read of a top register returns its value in the second core
-cycle after the accepting edge. The response follows the accepting edge by a
-fixed number of ``axi_clk`` cycles:
+cycle after the accepting edge. The response rises at a fixed ``axi_clk``
+edge after the accepting edge, so that the master first samples it high one
+edge later:
 
 ============================================== ===========================
-access                                         ``axi_clk`` cycles to
-                                               ``s_axi_bvalid`` or
-                                               ``s_axi_rvalid``
+access                                         edge after acceptance at
+                                               which ``s_axi_bvalid`` or
+                                               ``s_axi_rvalid`` rises
 ============================================== ===========================
 top register, read or write                    2
 partition register, write of both bytes        2

@@ -281,6 +281,19 @@ macro or partition). The flat-timing verdict's own faults (a table with one
 setup miss, one hold miss, one empty figure, one session left out, each
 against the same table without it) need no layout and run in ``make ci``.
 
+The access times of the AXI4-Lite port (interface description, AXI4-Lite
+port) are measured on the RTL by a directed test written from that
+description (``tests/cases/axi_timing``). It counts the ``axi_clk`` edges
+from the accepting edge to the rise of each response over the six kinds of
+access, and fails on any other count, an error response, a wrong read-back
+or a time-out. The same test with one figure changed must fail
+(``axi-timing-fault``). ``scripts/compare_liberty.py`` compares two Liberty
+files cell by cell (timing tables, input capacitance and its ranges) and
+stops on a file or table that it cannot read. Its fault test
+(``tests/cases/liberty_compare``: two small made-up libraries with one arc
+12.5 ps apart, and a malformed one) and both AXI runs take seconds and run
+in ``make ci``.
+
 The SRAM path and floorplan reports ran on the partition (run p7, figures in
 the run record) and the floorplan report on the top of run t9 (clean, with a
 59.04 um west strip, 19.74 to 20.16 um channels and a 399.36 um east

@@ -17,7 +17,8 @@ OPENROAD = openroad -exit -no_splash
 STA = sta -exit -no_splash
 
 .PHONY: reports flat-timing flat-timing-kit flat-timing-placed sram-paths floorplan-report \
-	reports-fault flat-timing-fault flat-verdict-fault sram-paths-fault floorplan-report-fault FORCE
+	reports-fault flat-timing-fault flat-verdict-fault sram-paths-fault floorplan-report-fault \
+	liberty-compare liberty-compare-fault FORCE
 
 reports: flat-timing sram-paths floorplan-report
 
@@ -54,6 +55,21 @@ $(FLAT)/%/summary.csv: FORCE
 flat-timing-kit:
 	$(MAKE) -f mk/reports.mk flat-timing REPORTS=$(REPORTS)/kit_views STDCELL_VIEWS=kit \
 		FLAT_ESTIMATE="kit views, no sign-off"
+
+# cell timing and pin capacitance of the flow's standard-cell views against
+# the kit's, corner by corner
+LIBERTY = $(REPORTS)/liberty
+PDK_ROOT ?= /opt/pdk
+
+liberty-compare:
+	mkdir -p $(LIBERTY)
+	for corner in $(FLAT_CORNERS); do \
+	  python3 scripts/compare_liberty.py --arcs $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib > $(LIBERTY)/$$corner.txt || exit 1; \
+	done
+
+liberty-compare-fault:
+	bash tests/cases/liberty_compare/run.sh
 
 # The same report before routing, on the placed databases with placement
 # parasitics and ideal clocks. It is an estimate and stands for no sign-off.
