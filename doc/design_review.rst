@@ -572,8 +572,10 @@ Review of the register bridge change
 The change of the register bridge (D34) was reviewed against the
 requirements and the changed specification (Register access, and the
 interface description's AXI4-Lite port and resets) alone, by working the
-accesses and resets cycle by cycle, before it was built. The review found
-the cycle table and the access times consistent. Its findings below were
+accesses and resets cycle by cycle, before it was built, and again after
+the register file was given its own copy of the address (B13 to B15). The
+reviews found the cycle table and the access times consistent, and no cycle
+in which the two copies of the address differ while either is used. Its findings below were
 answered in the specification, in the RTL (B5, B6) or left as they were,
 with the reason.
 
@@ -623,6 +625,21 @@ B11 low      The cycle in which a top write takes effect    The second core_clk 
              was not given.                                 edge, now in the interface.
 B12 low      The order of a read and a write waiting        The read is accepted first, now in the          none
              together after a reset was not given.          interface.
+B13 medium   Second review, of the register file's own      Held by the design, now written in the plan:    Read in the RTL (the slave's
+             address copy: an AXI reset of one cycle while  the slave takes a transaction only while the    accept condition); no bench
+             the bridge serves a partition access, with the toggles are equal, the bridge is idle and the   run makes this case
+             next transaction accepted at the edge at which core is up, so the next one is accepted after
+             the bridge finishes, would leave the toggles   the bridge has set ack_toggle to req_toggle.
+             equal and the new request unserved.
+B14 medium   The ready outputs follow the second stage of   Held by the design, now written: the slave also ``test=core_reset`` (a read in
+             the core reset synchronizer, so a transfer     waits for the bridge's core_up, which rises in  the first cycle after the
+             could be accepted two cycles before the core   the first cycle after the core reset ends.      reset)
+             logic leaves reset and then be dropped as left
+             over.
+B15 low      The text did not name the copy's load enable   The load enable (the bridge's busy flag) and    none
+             and said that every wire between the column    the write path with its budget (about 5.4 of
+             and the north strip ends at a register, which  8.68 ns) are written.
+             a write's data do not.
 === ======== ============================================== =============================================== ==============================
 
 Findings for release 1.1

@@ -461,21 +461,32 @@ The AXI4-Lite slave in the ``axi_clk`` domain takes one transaction at a
 time. It holds the request (write flag, 12-bit address, 32-bit data and byte
 strobes) in its registers and flips ``req_toggle``. The register bridge in
 the core domain serves a request while ``req_toggle`` differs from its own
-``ack_toggle``, and flips ``ack_toggle`` when it is done, in the same cycle
-in which it becomes idle again. The slave answers at the first ``axi_clk``
-edge at which the two toggles are equal and the bridge is idle.
+``ack_toggle``, and sets ``ack_toggle`` to ``req_toggle`` when it is done,
+in the same cycle in which it becomes idle again. The slave answers at the
+first ``axi_clk`` edge at which the two toggles are equal and the bridge is
+idle, and takes a new transaction only while they are equal, the bridge is
+idle and the core is up.
 
 The two clocks come from one source with aligned rising edges, so the paths
 between them are timed like any other, in one ``core_clk`` period. They run
 from register to register. While idle the bridge loads a copy of the request
 in every cycle, and it decodes the copy in the cycle after the toggles first
 differ, so that the toggle compare drives only the bridge's state. The
-register file is addressed and written from the copy and registers its read
-data beside its read multiplexer, and the bridge takes them into its
-``core_rdata`` a cycle later. The multiplexer, which reads about 430 status
-bits in the east column, is thus timed within the core domain, and the wire
-to the north strip starts and ends at a register. On the AXI side only the
-select between the write and read address lies ahead of the crossing.
+register file, which reads about 430 status bits in the east column, keeps
+a copy of the word address of its own beside its read multiplexer, loaded
+from the AXI side in the same cycles as the bridge's copy (while the
+bridge's busy flag is low). It is addressed from that copy, written in the
+decode cycle with the bridge's copy of the data, strobes and write flag, and
+registers its read data. The bridge takes them into its ``core_rdata`` a
+cycle later. The multiplexer is thus timed within the core domain from a
+register beside it, and the read data cross to the north strip from
+register to register. A write's data still pass the register file's byte
+merge, range checks and write-1-to-clear logic after the wire, about 5.4 of
+the 8.68 ns. With the address
+taken from the bridge, the address fan-out from the north strip and the
+multiplexer left no setup margin at global routing (run t43). On the AXI
+side only the select between the write and read address lies ahead of the
+crossing.
 
 Both ends of the crossing keep the die-wide clock latency of about 4 ns. The
 bridge exchanges data with the register file and the partitions' register
@@ -492,7 +503,7 @@ core cycles from E0 run as follows:
 =================================== ==========================================================
 cycle                               bridge
 =================================== ==========================================================
-1                                   request copied, bridge busy
+1                                   request copied (both copies), bridge busy
 2                                   top register written and ``ack_toggle`` flipped; or top
                                     register read into the register file's read register; or
                                     a partition access issued on the register bus

@@ -141,7 +141,6 @@ module dcb (
   logic [31:0]        core_rdata;
   logic               top_access;
   logic               top_write;
-  logic [9:0]         top_word;
   logic [31:0]        top_wdata;
   logic [3:0]         top_wstrb;
   logic [31:0]        top_rdata;
@@ -686,7 +685,6 @@ module dcb (
     .core_rdata (core_rdata),
     .top_access (top_access),
     .top_write  (top_write),
-    .top_word   (top_word),
     .top_wdata  (top_wdata),
     .top_wstrb  (top_wstrb),
     .top_rdata  (top_rdata),
@@ -704,7 +702,8 @@ module dcb (
     .scan_en         (scan_en),
     .access          (top_access),
     .write           (top_write),
-    .word            (top_word),
+    .busy            (core_busy),
+    .request_word    (req_addr[11:2]),
     .wdata           (top_wdata),
     .wstrb           (top_wstrb),
     .rdata           (top_rdata),

@@ -13,7 +13,6 @@ module dcb_reg_bridge (
   output logic [31:0]        core_rdata,
   output logic               top_access,
   output logic               top_write,
-  output logic [9:0]         top_word,
   output logic [31:0]        top_wdata,
   output logic [3:0]         top_wstrb,
   input  logic [31:0]        top_rdata,
@@ -56,7 +55,6 @@ module dcb_reg_bridge (
 
   // top register file port
   assign top_write = op_write;
-  assign top_word = op_addr[11:2];
   assign top_wdata = op_wdata;
   assign top_wstrb = op_strb;
 

@@ -4,7 +4,8 @@ module dcb_regfile (
   input  logic               scan_en,
   input  logic               access,
   input  logic               write,
-  input  logic [9:0]         word,
+  input  logic               busy,
+  input  logic [9:0]         request_word,
   input  logic [31:0]        wdata,
   input  logic [3:0]         wstrb,
   output logic [31:0]        rdata,
@@ -43,6 +44,18 @@ module dcb_regfile (
   logic [7:0]  err;
   logic        cfg_err;
   logic [31:0] read_value;
+  logic [9:0]  word;
+
+  // The word is copied from the AXI side beside the multiplexer, in the same
+  // cycles as the bridge copies the request, so that the read path does not
+  // start in the north strip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (!busy) begin
+      word <= request_word;
+    end
+  end
 
   assign write_ctrl = access && write && word == 10'h001;
   assign write_delay = access && write && word == 10'h002;
