@@ -386,7 +386,8 @@ proc eco_parasitics {} {
 # Nets that the extraction of the routed database finds in pieces
 # (scripts/spef_opens.py on the nominal SPEF of read_extracted_corners). The
 # router's ECO passes left 18 clock trunk nets open at their buffers' pins
-# while it reported no marker and every net routed (run t28).
+# while it reported no marker and every net routed (run t28), which
+# eco_release_ndr_wires now prevents.
 proc eco_open_nets {} {
   set script [file join $::env(DCB_FLOW) .. scripts spef_opens.py]
   set lines [split [exec python3 $script $::env(OBJECTS_DIR)/eco_nominal.spef] "\n"]
@@ -396,44 +397,54 @@ proc eco_open_nets {} {
   return [lrange $lines 0 end-1]
 }
 
-# Open nets lose their wires and are routed again, at most three times; the
-# stage fails on any that stays open. Reconnecting a pin marks the net for
-# the global router's incremental update.
-proc eco_reroute_opens {label step drc_report} {
-  set block [ord::get_db_block]
-  for {set try 0} {$try < 3} {incr try} {
-    set opens [eco_open_nets]
-    if {![llength $opens]} { return }
-    puts "$label: $step, [llength $opens] nets open after routing, routed again: $opens"
-    global_route -start_incremental
-    foreach name $opens {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
-    eco_route $label $drc_report
-    eco_parasitics
+# The detailed router builds its copy of the routing from the database at
+# its first run in a session and keeps it for the later runs. Read from the
+# database, the wires of a net with a non-default rule come in at the
+# layer's default width and without their tapers at the pins, so the clock
+# trunk's double spacing marks their own jogs and pin stubs (231 markers on
+# the routed top of run t42, all on trunk nets). Search and repair then cut
+# 18 to 20 trunk nets open without a marker or a warning. Their wires are
+# removed ahead of the first routing in a session, and they are routed again
+# from their guides. Returns the number of wires removed.
+proc eco_release_ndr_wires {} {
+  if {[info exists ::eco_ndr_released]} {
+    return 0
   }
+  set ::eco_ndr_released 1
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# fails on any net that the extraction finds open
+proc eco_check_opens {label step} {
   set opens [eco_open_nets]
   if {[llength $opens]} {
-    error "$label: [llength $opens] nets still open after routing: $opens"
+    error "$label: $step, [llength $opens] nets open: $opens"
   }
 }
 
-# Legalizes what changed since the snapshot, routes its nets again, reads
-# the extraction and routes again any net that it finds open (the top's ECO
-# stages; label and step name them in the log).
+# Legalizes what changed since the snapshot, routes its nets again and reads
+# the extraction, which must find no open net (the top's ECO stages; label
+# and step name them in the log).
 proc eco_reroute_changes {before label step drc_report} {
   eco_legalize $before
   lassign [eco_release_wires $before] changed rerouted
   puts "$label: $step, $changed new, moved or resized cells, $rerouted wires removed"
+  set trunk [eco_release_ndr_wires]
+  if {$trunk > 0} {
+    puts "$label: $step, $trunk wires of non-default-rule nets removed"
+  }
   global_route -end_incremental
   eco_route $label $drc_report
   eco_parasitics
-  eco_reroute_opens $label $step $drc_report
+  eco_check_opens $label $step
 }
 
 # Output pins of cells of drive strength 1 or 2 (and partition pins) that

@@ -43,6 +43,7 @@ proc eco_met {} {
 }
 
 eco_parasitics
+eco_check_opens eco_closure "routed database"
 eco_report "routed database"
 
 for {set round 0} {$round < $rounds && ![eco_met]} {incr round} {

@@ -42,6 +42,7 @@ source [file join $::env(DCB_FLOW) eco_procs.tcl]
 set block [ord::get_db_block]
 remove_fillers
 eco_parasitics
+eco_check_opens eco_final "input"
 puts "eco_final: before"
 report_electrical
 
