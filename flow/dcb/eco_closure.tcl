@@ -13,8 +13,7 @@
 #      beside the small drivers of long nets on paths that still miss setup
 #      and beside the driver of what is still over a limit;
 #   4. legalizes the new and resized cells only, reroutes their nets and
-#      repairs antennas, and routes again any net that the extraction finds
-#      open.
+#      repairs antennas; the extraction must then find no open net.
 # Rounds stop when setup, hold and the electrical limits are met or after
 # DCB_ECO_ROUNDS. The stage fails on routing markers, antennas, unrouted or
 # open nets; timing that is left is reported here and judged by sign-off.
