@@ -131,13 +131,14 @@ signoff: dcb-final
 	exit $$status
 
 # The top's estimate of wire resistance and capacitance (flow/dcb/layer_rc_fit.tcl,
-# committed) is fitted to the extraction of the routed partition, whose wires
-# are the top's on Metal1 to Metal5. LAYER_RC_RUN names the run in its header.
+# committed) is fitted to the extraction of the top's own routed database,
+# since its long buses on Metal4 couple more than any wire of the partition.
+# LAYER_RC_RUN names the run in its header.
 LAYER_RC_RUN ?= unnamed
 layer-rc:
 	mkdir -p build/layer_rc
-	$(branch_pair_flow) run RUN_SCRIPT=$(CURDIR)/scripts/wire_rc_table.tcl RUN_LOG_NAME_STEM=wire_rc_table \
-		ODB=$(CURDIR)/$(PARTITION_RESULTS)/6_final.odb TABLE=$(CURDIR)/build/layer_rc/table.tsv SPEF=$(CURDIR)/build/layer_rc/nominal.spef
+	$(dcb_flow) run RUN_SCRIPT=$(CURDIR)/scripts/wire_rc_table.tcl RUN_LOG_NAME_STEM=wire_rc_table \
+		ODB=$(CURDIR)/$(TOP_RESULTS)/5_2_route.odb TABLE=$(CURDIR)/build/layer_rc/table.tsv SPEF=$(CURDIR)/build/layer_rc/nominal.spef
 	python3 scripts/fit_layer_rc.py build/layer_rc/table.tsv build/layer_rc/nominal.spef flow/dcb/layer_rc_fit.tcl $(LAYER_RC_RUN)
 
 dcb-synth:

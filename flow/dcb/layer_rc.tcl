@@ -10,14 +10,17 @@
 # lower layers: 2.5 against 0.44 ohm/um on Metal2, 0.09 against 0.17 fF/um
 # on Metal5 (flow/dcb/layer_rc_fit.tcl).
 #
-# Metal2 to Metal5 and their vias take the fit to the extraction of the
-# routed partition (layer_rc_fit.tcl, written by scripts/fit_layer_rc.py).
-# TopMetal1 and TopMetal2, where the partition has no wire, take the LEF's
-# values as a single corner gets them (RPERSQ over the width; CPERSQDIST
-# times the width plus both edges), with the capacitance scaled by the
-# corner's extraction factor as in the fit.
+# Metal2 to TopMetal1 and their vias take the fit to the extraction of the
+# routed top (layer_rc_fit.tcl, written by scripts/fit_layer_rc.py). Fitted to
+# the partition, which has little wire on Metal4, the estimate gave Metal4
+# 0.154 fF/um where the top's long buses there extract at 0.231 fF/um, 56%
+# of it coupling, and the 20 worst paths of run t42 lost 1.0 to 1.7 ns from
+# global routing to extraction with the wires where the guides put them.
+# TopMetal2, where the top has no wire, takes the LEF's values as a single
+# corner gets them (RPERSQ over the width; CPERSQDIST times the width plus
+# both edges), with the capacitance scaled by the corner's extraction factor
+# as in the fit.
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] layer_rc_fit.tcl]
 
 set tech [ord::get_db_tech]
 set micron [expr {double([$tech getDbUnitsPerMicron])}]
@@ -30,3 +33,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     set_layer_rc -corner $corner -layer $name -resistance $resistance -capacitance $capacitance
   }
 }
+
+# the fit comes last, so that it replaces the LEF's values where it has wire
+source [file join [file dirname [info script]] layer_rc_fit.tcl]
