@@ -603,16 +603,20 @@ B4  medium   The AXI reset is synchronized on assertion, so Not changed: the int
              bvalid and rvalid stay high for three edges    edge. Listed as an integration note of the
              after axi_aresetn falls, where AXI asks for    port.
              low outputs during reset.
-B5  medium   The read path from the bridge's copy through   The register file registers its read data       Locked bench on the RTL;
-             the register file's multiplexer back to        beside the multiplexer in cycle 2, and the      timing of build r1 (run record
-             core_rdata is still one core cycle, with the   bridge takes them in cycle 3; the slave still   "Builds r1 and r2")
-             wire from the north strip to the east column   answers at the second edge.
-             and back on it (about 7.5 ns against 7.66 ns).
-B6  low      The toggle compare drove the load enable of    The copies load in every idle cycle, and the    Locked bench on the RTL; the
-             about 49 copy flops, so logic remained on the  compare drives only the bridge's state.         crossing paths of build r1
-             crossing.
-B7  low      The direct crossings miss hold by about 0.1 ns The flow's hold repair pads them, written in    Hold of build r1
-             at the fast corner under the derates on the    the plan.
+B5  medium   The read path from the bridge's copy through   The register file registers its read data       Locked bench on the RTL; at
+             the register file's multiplexer back to        beside the multiplexer in cycle 2, and the      global routing of t43 the
+             core_rdata is still one core cycle, with the   bridge takes them in cycle 3; the slave still   register file read path still
+             wire from the north strip to the east column   answers at the second edge.                     started at the bridge copy
+             and back on it (about 7.5 ns against 7.66 ns).                                                 (-0.002 ns), answered by B13
+                                                                                                            to B15 (run record "Runs p18,
+                                                                                                            p19 and t43 to t46")
+B6  low      The toggle compare drove the load enable of    The copies load in every idle cycle, and the    Locked bench on the RTL; no
+             about 49 copy flops, so logic remained on the  compare drives only the bridge's state.         path between the clocks among
+             crossing.                                                                                      the eight worst of either
+                                                                                                            clock at the first routed
+                                                                                                            extraction of t43 and t45
+B7  low      The direct crossings miss hold by about 0.1 ns The flow's hold repair pads them, written in    Hold +0.026 ns at the first
+             at the fast corner under the derates on the    the plan.                                       routed extraction of t43
              two unshared trees.
 B8  low      The plan's "ready outputs low before the core  The plan's section no longer says it; the       none
              enters reset" cannot be met in one phase.      interface keeps "at or before".
@@ -646,8 +650,9 @@ Findings for release 1.1
 ------------------------
 
 These came from a clean build of commit ead51aa on another machine, which
-did not repeat runs p17 and t42, and from probes on the databases of p17 and
-t42.
+did not repeat runs p17 and t42, from probes on the databases of p17 and
+t42, and from runs p18, p19 and t43 to t46 (run record "Runs p18, p19 and
+t43 to t46").
 
 === ======== ============================================== =============================================== ==============================
 id  severity failing case                                   fix                                             cover
@@ -655,54 +660,52 @@ id  severity failing case                                   fix                 
 D31 high     Builds did not repeat. Stage checksums of t42  The flops are ordered by name (commit 9c620d0). Four runs of the stage (two
              and p17 against those of a clean build of      No other script of the flow sorts handles;      checkouts, four and eight
              ead51aa on another machine agree up to         dictionaries keep the order of insertion, which threads) gave one database
-             placement at both levels and differ from the   follows the database.                           (eb532f84...); two checkouts
-             partition's clock-tree stage on (and, on the                                                   at different paths then gave
-             partition's views, from the top's resizer                                                      equal checksums for every
-             stage on). Two runs of the partition's                                                         partition stage from the clock
-             clock-tree stage on one placement, in two                                                      tree to the final DEF (probe
-             checkouts at the same time, gave two                                                           runs f1A and f1B); both levels
-             databases, and runs at one and eight threads                                                   in builds r1 and r2 (run
-             differed again. A probe writing a checksum                                                     record "Builds r1 and r2")
-             after each step found the first difference
-             after the SRAM clock leaves
-             (flow/macro_clock_leaves.tcl): the capture
-             flops were sorted with lsort -unique on their
+             placement at both levels and differ from the   follows the database.                           (eb532f84...); probe runs f1A
+             partition's clock-tree stage on (and, on the                                                   and f1B equal from the clock
+             partition's views, from the top's resizer                                                      tree to the partition's final
+             stage on). Two runs of the partition's                                                         DEF; runs p18, p19, t43 and
+             clock-tree stage on one placement, in two                                                      t44 at 33c916f in two
+             checkouts at the same time, gave two                                                           checkouts: every stage equal
+             databases, and runs at one and eight threads                                                   through the top's detailed
+             differed again. A probe writing a checksum                                                     route, the top's global-route
+             after each step found the first difference                                                     database by 20 bytes with
+             after the SRAM clock leaves                                                                    equal DEF and guides (run
+             (flow/macro_clock_leaves.tcl): the capture                                                     record "Runs p18, p19 and t43
+             flops were sorted with lsort -unique on their                                                  to t46")
              handles, whose text is a memory address, so
              the order in which they were moved to the leaf
              net changed from run to run, and the tree
              builder followed it.
-D32 high     The buffer that the flow puts on each port     Every port buffer is moved beside its port      Placement of t42's input with
-             stood beside the port's loads: on t42          ahead of the resizer (flow/buffer_inputs.tcl),  the change: every signal
-             scan_in[0] drove 3.0 mm of wire into an        so the long wire has a cell driver and gets     port's farthest pin within 25
-             sg13g2_buf_1 (input331) at u_pair0, and 16     repeaters; the ECO procedures buffer a          um (only the two clock ports
-             signal ports had a pin over 500 um away. The   port-driven net halfway to its loads instead of farther); a probe of
-             resizer leaves a port-driven wire alone, and   stopping (flow/eco_procs.tcl) (commit 6247790). eco_buffer_drivers on t42's
-             the ECO stage of a clean build of ead51aa                                                      routed top buffered scan_in[0]
-             stopped on it (eco: scan_in[0] has no cell                                                     at (1525, 1463) um; builds r1
-             driver), with input331/A over its slew limit.                                                  and r2
-D33 medium   The top's chains were stitched by location     Each chain leaves its port and comes back       Placement of t42's input with
-             from the AXI slave on, so chain 12 began 4.3   (flow/scan_stitch.tcl, commit dad52c6): chain   the change: first flop 96 to
-             mm from its port (u_axi_slave/req_wdata[13])   12 up the column's westmost lane, across the    765 um from its port, last
-             and the last flops of chains 13 to 15 lay 2.1  north strip, AXI flops first, and down the west flop 548 to 1,810 um, 88.6 mm
-             to 4.0 mm from theirs (D27).                   strip; the others up one lane of the column and of chain wire against 116.9
-                                                            down the next, lanes cut by x at equal counts.  mm, 843, 843, 843 and 844
-                                                                                                            flops, two lockup latches;
-                                                                                                            chain table of the test
-                                                                                                            description from the next
+D32 high     The buffer that the flow puts on each port     Every port buffer is moved beside its port      Placement of t43: every signal
+             stood beside the port's loads: on t42          ahead of the resizer (flow/buffer_inputs.tcl),  port's farthest pin within 28
+             scan_in[0] drove 3.0 mm of wire into an        so the long wire has a cell driver and gets     um (only the two clock ports
+             sg13g2_buf_1 (input331) at u_pair0, and 16     repeaters; the ECO procedures buffer a          farther); a probe of
+             signal ports had a pin over 500 um away. The   port-driven net halfway to its loads instead of eco_buffer_drivers on t42's
+             resizer leaves a port-driven wire alone, and   stopping (flow/eco_procs.tcl) (commit 6247790). routed top buffered scan_in[0]
+             the ECO stage of a clean build of ead51aa                                                      at (1525, 1463) um
+             stopped on it (eco: scan_in[0] has no cell
+             driver), with input331/A over its slew limit.
+D33 medium   The top's chains were stitched by location     Each chain leaves its port and comes back       Placement of t43: first flop
+             from the AXI slave on, so chain 12 began 4.3   (flow/scan_stitch.tcl, commit dad52c6): chain   141 to 682 um from its port,
+             mm from its port (u_axi_slave/req_wdata[13])   12 up the column's westmost lane, across the    last flop 550 to 1,812 um, 854
+             and the last flops of chains 13 to 15 lay 2.1  north strip, AXI flops first, and down the west flops a chain, two lockup
+             to 4.0 mm from theirs (D27).                   strip; the others up one lane of the column and latches; chain table of the
+                                                            down the next, lanes cut by x at equal counts.  test description from the next
                                                                                                             release build
 D34 high     The top's worst paths crossed from axi_clk to  The bridge copies the request before decoding   Locked bench, coverage and
              core_clk through the register file's read      it and the register file registers its read     mutants on the RTL;
              multiplexer, 7.7 ns of data delay with 0.39 ns data (commit 33c916f), reviewed as a change of  ``tests/cases/axi_timing``;
-             of derate on the unshared trees (D28, D29).    the architecture (Review of the register bridge timing of builds r1 and r2
-                                                            change). Both trees keep their die-wide
-                                                            latency, for the reason given in the
+             of derate on the unshared trees (D28, D29).    the architecture (Review of the register bridge t43 and t45 (no crossing among
+                                                            change), then the register file's own copy of   the worst paths)
+                                                            the address (d717f2d). Both trees keep their
+                                                            die-wide latency, for the reason given in the
                                                             specification (Register access).
 D35 medium   Flat timing with the kit's later standard-cell Open. The flow and sign-off read the platform's Comparison reports of the
-             views (0.1.4) misses setup and hold (D24).     views. Closing against both sets needs the flow three corners; the fault test
-             scripts/compare_liberty.py, run on the slow,   to repair against the later views' ranges too;  of the script
-             typical and fast corners of both sets, finds   not tried. Whether the ranges explain all of    (tests/cases/liberty_compare)
-             the timing tables almost equal (at most 14.7   the misses was not measured.
-             ps, a21oi_1, slow corner; 10 cells over 1 ps),
+             views (0.1.4) misses setup and hold (D24).     views. Closing against both sets needs the flow three corners (summaries in
+             scripts/compare_liberty.py, run on the slow,   to repair against the later views' ranges too;  runs/reports,
+             typical and fast corners of both sets, finds   not tried. Whether the ranges explain all of    liberty_views_summary.txt);
+             the timing tables almost equal (at most 14.7   the misses was not measured.                    the fault test of the script
+             ps, a21oi_1, slow corner; 10 cells over 1 ps),                                                 (tests/cases/liberty_compare)
              and the input capacitance ranges widened: 392
              of 412 ranges that were single values in 0.1.3
              now span up to 65% (sg13g2_slgcp_1 GATE +65%,
@@ -711,4 +714,24 @@ D35 medium   Flat timing with the kit's later standard-cell Open. The flow and s
              end for setup and the lower for hold, so the
              later views load every net more for setup and
              less for hold.
+D36 high     Routing cost the top about 1.8 ns: on the      The top's estimate is fitted to the top's own   Probes on t42, t43, t45 and
+             routed database of t43 the estimate on the     routed extraction (commit 49d6c86). On t45 (RTL t46 (run record "Runs p18, p19
+             stored guides read -0.071 ns and the           of 33c916f) the routed top still read 0.96 ns   and t43 to t46"): t45 -0.503
+             extraction -1.873 ns (TNS -85.2 ns). Over the  below its estimate on one path; on t46 (present estimated, -1.464 ns
+             20 worst paths of t42 the routed wires follow  flow and RTL) it reads within 0.05 ns of it.    extracted; t46 -0.816 and
+             their guides (0.94 of their length, layers as  What is left are the estimate's own misses,     -0.773 ns
+             guided) and repeaters stand where they were,   about 0.77 ns in u_rank/run_q, for the ECO and
+             but the long buses on Metal4 extract at 0.231  final stages.
+             fF/um, 56% of it coupling, where the estimate,
+             fitted to the partition, gave 0.154.
+D37 medium   Every ECO routing opened 18 to 22 clock trunk  The wires of non-default-rule nets are removed  Probe of eco_closure round 0
+             nets (D12), which the stage found in the       ahead of the first ECO routing of a session and on t42's routed database:
+             extraction and routed again (22 in t43). A     routed again from their guides; each ECO stage  t42's changes, no open net (19
+             routing pass with nothing changed opens them   now fails on any open net (commit 7463a4c).     before); no full ECO stage run
+             too: the detailed router reads the trunk's                                                     yet
+             wires back at the default width and without
+             their pin tapers in its first run of a
+             session, marks 231 spacing violations on the
+             trunk's own jogs and stubs, and cuts the nets
+             when it repairs them.
 === ======== ============================================== =============================================== ==============================

@@ -72,3 +72,9 @@ t40,dcb,"b0c12d7 to 42834d7 (make signoff NUM_CORES=8 on p16's views; final stag
 t41,dcb,"d2e7628 (final stage of d2e7628 on t40's saved input, eight threads)",6_final,0.003,0.00,0.042,0,0,25531,556516,"one sizing round (routed -0.407 to -0.244 ns) and useful skew on seven bridge registers; SIGNOFF PASS, 30 checks, lock not compared in its clone (runs/t42_clean_signoff.rst)"
 p17,branch_pair,d2e7628 (make signoff NUM_CORES=8 from an empty build folder),6_final,0.215,0.00,0.067,0,0,35634,596840,"same as p16 up to placement, then one timing-repair buffer fewer; SIGNOFF PASS, 30 checks (runs/t42_clean_signoff.rst)"
 t42,dcb,"d2e7628 (make signoff NUM_CORES=8 from an empty build folder, on p17's views)",6_final,0.003,0.00,0.042,0,0,25531,556516,"one make with no step run by hand; routed database as t40, final DEF as t41; SIGNOFF PASS, 31 checks with lock, levels, drc and lvs (runs/t42_clean_signoff.rst)"
+p18,branch_pair,33c916f (make signoff NUM_CORES=8 from an empty build folder),6_final,0.232,0.00,0.066,0,0,35634,596751,"flow figures after the ECO repair; equal to p19 at every stage, final DEF and GDS without dates (runs/p18_t46_repeat_builds.rst)"
+p19,branch_pair,33c916f (make dcb-final NUM_CORES=8 from an empty build folder in a second checkout),6_final,0.232,0.00,0.066,0,0,35634,596751,"second build beside p18, equal to it (runs/p18_t46_repeat_builds.rst)"
+t43,dcb,"33c916f (make signoff NUM_CORES=8 from an empty build folder, on p18's views)",6_final,0.151,0.00,0.046,0,0,25735,552800,"flow figures; ECO stage -1.873 to -1.163 ns, final stage to +0.151 ns with one sizing round and no useful skew; equal to t44 at every stage, final DEF and GDS (runs/p18_t46_repeat_builds.rst)"
+t44,dcb,"33c916f (make dcb-final NUM_CORES=8 from an empty build folder in a second checkout, on p19's views)",6_final,0.151,0.00,0.046,0,0,25735,552800,"second build beside t43, equal to it; top global-route database 20 bytes apart with equal DEF and guides (runs/p18_t46_repeat_builds.rst)"
+t45,dcb,"33c916f with the top's estimate of 49d6c86 (clone, on p17's views, four threads)",5_2_route,-1.464,-9.77,-0.003,0,0,25739,,"probe on the routed database: estimate -0.503 ns, extraction -1.464 ns; not taken further (runs/p18_t46_repeat_builds.rst)"
+t46,dcb,"49d6c86 flow and RTL (clone, on p18's views, four threads)",5_2_route,-0.773,-27.91,-0.068,0,0,25765,,"global routing -0.787 ns after repair; probe on the routed database: estimate -0.816 ns, extraction -0.773 ns; no ECO or final stage run (runs/p18_t46_repeat_builds.rst)"

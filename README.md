@@ -32,6 +32,37 @@ driver`, with seven pins over their limits (`input331/A` on the net of the
 `scan_in[0]` port among them). That build made no top GDS, views or top
 sign-off, so the sign-off below is not yet a property of the repository.
 
+The causes have been traced since (run record "Runs p18, p19 and t43 to
+t46", design review D31 to D37), and release 1.1 is not cut yet:
+
+* The partition's clock tree depended on memory addresses (the SRAM clock
+  leaves sorted their flops by handle). Fixed; two builds at commit 33c916f
+  in checkouts at different paths (p18 and t43, p19 and t44) gave equal
+  databases at every stage of both levels through the top's detailed
+  route, and equal partition DEF and GDS (the GDS without its dates).
+  The top's final DEF and GDS were equal too (t43, t44). p18 signed off
+  (SIGNOFF PASS, 30 checks, setup +0.232 ns, hold +0.066 ns,
+  `runs/reports/p18_branch_pair_signoff.txt`); t43's sign-off gave no
+  verdict before the session's runs ended.
+* Port buffers now stand at their ports and the ECO procedures buffer a
+  port-driven net; the top's scan chains run from their ports and back.
+* The register bridge's crossing from `axi_clk` runs from register to
+  register, and the register file registers its read data from its own copy
+  of the address (reviewed twice; AXI top accesses now answer at the second
+  `axi_clk` edge). On t43 the final stage reached +0.151 ns of setup on
+  the flow's extraction with no delay cell on any register's clock pin
+  (t42 needed seven on the bridge's).
+* Routing cost the top about 1.8 ns against its estimate (t43). Fitted to
+  the top's own
+  extraction, the estimate brought the first routed extraction from -1.873
+  to -1.464 ns (TNS -85.2 to -9.8 ns, run t45). With it, the estimate
+  itself shows the misses that extraction showed before: the present RTL
+  reads -0.787 ns after repair at global routing (run t46, worst in
+  `u_rank`), and its routed extraction reads -0.773 ns, within 0.05 ns of
+  its estimate. No ECO or final stage has run on it.
+* The clock trunk nets that every ECO routing opened are now kept whole
+  (shown on a probe of the first ECO round, not yet in a full build).
+
 Earlier, both levels were signed off from one `make signoff NUM_CORES=8` with the
 build folder empty at the start (commit d2e7628; run record "Runs t41, p17
 and t42"): the partition `branch_pair` of run p17 and the top `dcb` of run
@@ -96,13 +127,10 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 
 Open items:
 
-* A rebuild does not repeat the release's layout: the flow's clock tree
-  differed between the first and second rebuilds (the third and fourth,
-  t40 and t42, repeated the second), and on the second the top's detailed routing stopped on an
-  antenna diode inside the north strip's fence (DPL-0036, design review
-  D26). Since commit f1a92d9 the flow removes that fence before detailed
-  routing, and the detailed routing of t40 and t42 ran to its end with no
-  violation.
+* Release 1.1 is not cut: no build of the present commit has run to GDS
+  and sign-off, and the two builds that repeat each other (p18/t43 and
+  p19/t44, commit 33c916f) predate the register file's own address copy,
+  the top's new estimate and the trunk fix.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
   timing on the release (t38 and p14) misses setup by 0.160 ns on 12
@@ -110,26 +138,21 @@ Open items:
   (`runs/reports/t38_flat_timing_kit_views.txt`); on t35 and p13 it missed
   setup by 0.268 ns on 50 endpoints, inside the partitions too
   (`u_cordic/scale[4]` -0.16 ns), with hold met
-  (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). No
-  closure against those views was tried. That difference of views was the
+  (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). The
+  two sets' timing tables lie within 14.7 ps of each other, but 392 of 412
+  input capacitance ranges widened by up to 65% (`make liberty-compare`,
+  `runs/reports/liberty_views_summary.txt`, D35), which loads every net more
+  for setup and less for hold. No closure against those views was tried. That difference of views was the
   untraced gap between flat timing and each level alone (D23).
-* The top's setup margin is thin and its closure is not robust. On the
-  second and later rebuilds the top came out of the ECO stage at -0.935 ns;
-  the final stage's buffer pass, one sizing round and useful skew on the
-  bridge's registers bring it to +0.003 ns (t41, t42). Routing the sizing
-  round again undoes most of what it gains (design review D28), and the
-  worst paths, from the AXI slave to the register bridge, lose about 0.4 ns
-  to derates on two unshared clock trees of 4.1 ns (D29). Neither is fixed
-  at its cause. The partition's flow does not repeat exactly at a fixed
-  thread count: p17 differs from p16 from its clock-tree stage on, by one
-  repair buffer, and the top did not change.
-* The scan input of chain 12 runs 3.9 mm from its port at the south edge
-  to its first flop at the north edge; the final stage now buffers such
-  nets halfway, but the chains are stitched by location and not from their
-  ports (D27).
-* The router's incremental passes drop pin connections of clock trunk nets
-  (18 to 22 nets in each ECO routing, design review D12); the ECO stages
-  find them in the extraction and route them again. Why is not traced.
+* The top's closure still rests on its ECO and final stages. With the
+  top's own estimate and the register file's own address copy the routed
+  top reads within 0.05 ns of its estimate (t46: -0.816 ns estimated,
+  -0.773 ns extracted, design review D36), but about 0.77 ns short, in the
+  ranking unit's running sum (`u_rank/run_q`), which repair at global
+  routing does not close. The capacitance ranges of the
+  kit's later views (D35) are not closed against either.
+* The chain table of the test description still shows the chains of t42;
+  it is to be written again from the release build.
 * The partition is at about twice its estimated size (35,634 cells after
   synthesis against 17,000) and the top at about twice (25,531 against
   12,000). `TAPS` is at its smallest.
@@ -172,8 +195,9 @@ else is installed.
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
 | `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the routed partition; `LAYER_RC_RUN` names the run in its header |
 
-`.ci/run` (`make ci`) took 783 s on a clean clone of commit 123b68a with an
-empty HOME, on a machine busy with other runs, and passed 8 of 8. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
+`.ci/run` (`make ci`) took about 20 minutes on a clean clone of commit
+49d6c86 with an empty HOME, on a machine busy with three layout runs, and
+passed 10 of 10. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
 the flow's configuration and hooks (`flow/`), the sign-off configuration
