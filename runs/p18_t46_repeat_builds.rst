@@ -182,8 +182,8 @@ ECO stage has run with it yet.
 Not run
 -------
 
-* The top's sign-off of t43 was still running when the runs of the
-  session ended, and gave no verdict. t43 predates the register file's own
+* The top's sign-off of t43 was stopped before its end and gave no
+  verdict. t43 predates the register file's own
   address copy, the top's estimate and the trunk fix, so it would not have
   signed off the present commit in any case.
 * The netlist simulations and reports on t43, the views' flat timing with

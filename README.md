@@ -43,7 +43,7 @@ t46", design review D31 to D37), and release 1.1 is not cut yet:
   The top's final DEF and GDS were equal too (t43, t44). p18 signed off
   (SIGNOFF PASS, 30 checks, setup +0.232 ns, hold +0.066 ns,
   `runs/reports/p18_branch_pair_signoff.txt`); t43's sign-off gave no
-  verdict before the session's runs ended.
+  verdict, since the run was stopped before its end.
 * Port buffers now stand at their ports and the ECO procedures buffer a
   port-driven net; the top's scan chains run from their ports and back.
 * The register bridge's crossing from `axi_clk` runs from register to
