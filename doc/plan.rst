@@ -107,6 +107,17 @@ core logic enters reset, whichever ``core_clk`` edge the reset arrives at. The
 first stage feeds nothing but the second, because it may still be settling. In ``test_mode`` the synchronizer outputs follow the reset pins
 directly, so that reset is controllable during scan.
 
+The registers that the AXI master sees (the ready outputs and the B and R
+valids) are the exception. AXI requires them low for as long as
+``axi_aresetn`` is low, which a synchronized assertion cannot give at the
+first edges. They are cleared by a two-flop synchronizer of their own that
+is cleared directly by the pin and released through its two stages, and they
+stay cleared until the four-flop synchronizer has released the rest of the AXI
+logic. They drive only the port and the slave's own state, not the crossing
+registers. The slave takes a request only at an edge at which its ready and
+the master's valids are high together, so a request that the master
+withdraws in reset is never taken.
+
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
 have no synchronizer of their own. Each partition's copy passes one more
 register beside it, so a partition enters and leaves reset one cycle after
@@ -438,11 +449,18 @@ levels that converge at the middle of the east column.
 Symbol tag and reference stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the reference is locked, ``out_sym_start`` marks output slot B + 128
-for every boundary B, the first sample of the FFT window of the reference
-branch's symbol. It travels with the data through the same fixed latency.
-Successive tags are as far apart as the boundaries: 1,151, 1,152 or 1,153
-samples while D is unchanged and the lock holds.
+The FFT window of the reference branch's symbol is the 1,024 samples that end
+at the next boundary, which the D and P in effect place. ``out_sym_start``
+therefore marks output slot B - 1,024 for every boundary B that comes at
+least 1,024 slots after the boundary before it, while the reference is
+locked at that slot. A boundary period shorter than 1,024 slots, which only a
+first lock, a change of D or a change of reference can give, gets no tag.
+The tag travels with the data through the same fixed latency.
+
+Successive tags are as far apart as the boundaries that they precede: 1,151,
+1,152 or 1,153 slots while D is unchanged and P moves by at most one. They are
+never less than 1,024 slots apart, and across one first lock, change of D or
+change of reference at most 2,175.
 
 The top returns the reference branch's output z_ref(t) to every partition each
 slot (``ref_i``, ``ref_q``), and zero when there is no reference.
