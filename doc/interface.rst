@@ -80,10 +80,19 @@ The slave has one transaction in progress at a time. It accepts a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, asserting
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and answers on
 the B channel. It accepts a read on the AR channel and answers on the R
-channel. When a read and a write are both waiting in the same cycle, the one of the
+channel. Address bits 1 and 0 are ignored (0x005 reads CTRL).
+
+The slave samples the valids at an ``axi_clk`` edge, raises ready at the next
+edge, and the handshake falls at the edge after that. The choice between a
+read and a write is made among the requests sampled at the first of these
+three edges. When a read and a write are both sampled there, the one of the
 kind not served last is accepted first, so that neither can starve the other.
-Byte strobes are honoured for every register. Addresses
-that hold no register read as zero and ignore writes, with response OKAY.
+A request that arrives one edge after the other therefore loses to it, even
+when it is of the kind not served last. After an AXI reset a read waiting
+together with a write is accepted first.
+
+Byte strobes are honoured for every register. Addresses that hold no register
+read as zero and ignore writes, with response OKAY.
 
 A register write is in effect in the core domain no later than the cycle in
 which ``s_axi_bvalid`` rises: a write to a top register takes effect at the
@@ -105,15 +114,16 @@ partition register, write of one byte          4
 partition register, write of neither byte      2
 ============================================== ===========================
 
-An address that holds no register answers as a top register. After a reset
-a read waiting together with a write is accepted first.
+An address from 0x400 to 0x7FC answers as a partition register, whether or
+not it holds one. Any other address without a register answers as a top
+register.
 
 The ready outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are
 low while either reset is asserted, so no transfer is accepted while the logic
 behind the port is in reset. For the core reset they take the second stage of
 its synchronizer and fall at or before the ``axi_clk`` edge at which the core
-logic enters reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
-fourth ``axi_clk`` edge after ``axi_aresetn`` falls until it rises again.
+logic enters reset. For the AXI reset they fall with ``axi_aresetn``, as
+``s_axi_bvalid`` and ``s_axi_rvalid`` do (Resets).
 
 Resets
 ~~~~~~
@@ -144,6 +154,7 @@ Registers
 ---------
 
 All registers are in the core domain. Reset values apply after a core reset.
+Bits outside the named fields read as zero and ignore writes.
 
 ============ ======== ====== ========== ====================================================
 address      name     access reset      fields
@@ -155,10 +166,10 @@ address      name     access reset      fields
 0x00C        STATUS   mixed  0          [7:0] ERR, branch out of step (sticky, write 1 to clear);
                                         [15:8] ELIG, branch eligible at the last update;
                                         [16] NONE, all weights zero at the last update; [17] LOCK;
-                                        [20:18] REF, reference branch;
+                                        [20:18] REF, reference branch, 0 while LOCK is 0;
                                         [24] CFG_ERR, rejected write (sticky, write 1 to clear)
 0x010        REFPEAK  RO     0          [10:0] P, reference peak index in effect
-0x014        BISTCTL  WO     0          [0] START, write 1 to start a BIST run
+0x014        BISTCTL  WO     0          [0] START, write 1 to start a BIST run; reads zero
 0x018        BISTSTA  RO     0          [0] DONE; [1] RUNNING; [2] FAIL, any fail bit set
 0x01C        BISTFAIL RO     0          [19:0] fail bit 5N + M of partition N, macro M
 0x020-0x03C  WEIGHTb  RO     0          [15:0] w of branch b in effect, at 0x020 + 4b
@@ -203,7 +214,8 @@ index name   access reset  fields
 3     QUALL  RO     0      [15:0] q[15:0]
 4     ANGLE  RO     0      a of the latest ready window
 5     DELTA  RO     0      d in effect, 1/32 sample, sign-extended
-6     THETA  RO     0      phase offset in effect
+6     THETA  RO     0      phase offset in effect; undefined while the datapath
+                           is held for BIST, cleared by the restart
 7     INC    RO     0      phase increment in effect, bits 15:0 of 17
 8     STATE  RO     0      [0] report valid; [1] output not forced to zero
 ===== ====== ====== ====== ============================================

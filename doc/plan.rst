@@ -194,7 +194,8 @@ taken as zero. It still makes every SRAM access of that slot, writes its zero
 sample and a zero correlator product, and subtracts the old history word, so
 that the moving sum stays exact. Its sticky error bit is set. The top counts
 for every branch the slots since its last miss, up to 1,152. A branch is in
-step for eligibility once that count has reached 1,152.
+step for eligibility once that count has reached 1,152, so it is eligible at
+a window's last slot t_end when its last miss u has t_end - u >= 1,152.
 
 The search window is the 1,152-sample symbol period of the correlator. Window
 k holds slots 1,152k to 1,152k + 1,151. It runs freely against the received
@@ -217,7 +218,8 @@ count and every loop state: d_acc, d_target, d, the frequency increment, the
 phase accumulator, the phase offset and the reference correlation sums. It
 does not touch the top's state. The top sees no valid report during BIST, so
 its lock is cleared at the next boundary with a new window (see Ranking,
-weights and reference).
+weights and reference). A window that ended before the BIST hold keeps its
+valid report, also when the report comes out during the hold.
 
 Input and delay line
 ~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +272,9 @@ it reports for each branch:
 * peak index p = (peak slot) mod 1,152, 11 bits;
 * valid, which is 1 when the window starts at least 1,152 slots after the
   latest restart f and no slot of the window was held for BIST (the moving sum
-  is then exact for the whole window); a report that is not valid has q = 0;
+  is then exact for the whole window); a report that is not valid carries
+  q = 0 to the top, while the partition's registers (QUALH, QUALL, PEAK,
+  ANGLE) show the search's own q, p and a;
 * the peak angle a = angle(Sr, Si), kept inside the partition.
 
 A window's results are ready at slot t_end + 64, where t_end is its last slot.
