@@ -67,10 +67,11 @@ after the first branch valid of a core reset. The output sample of slot t is pre
 presented, and with d = 0 and mu = 0 it is made from the branch samples of
 slot t - D, so a sample crosses the block in 27 + 4D cycles. ``out_sym_start`` is high with ``out_valid`` on the first
 sample of each FFT window while the reference is locked. That sample is the
-one 1,024 slots before the next output boundary, so tags are 1,151 to 1,153
-slots apart while D is unchanged and the reference stays the same branch.
-They are never less than 1,024 slots apart, and across one first lock,
-change of D or change of reference at most 2,175. Outputs are low while
+one 1,024 slots before the output boundary that follows it. Tags are 1,151 to
+1,153 slots apart while the lock holds and D is unchanged, and never less
+than 1,024 slots apart. A boundary that follows the one before it by less
+than 1,024 slots, which only a first lock or a change of D can give, has no
+tag. Outputs are low while
 the core is in reset.
 
 AXI4-Lite port
@@ -130,10 +131,13 @@ Resets
 
 Each reset pin is synchronized in its own domain for assertion and release, so
 it takes effect at the fourth rising edge of its clock after the pin changes.
-The AXI outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception: they fall as soon
-as ``axi_aresetn`` falls, are low at every ``axi_clk`` edge while it is low,
-and stay low until the AXI reset has been released at the fourth edge.
+The AXI reset is released at the sixth edge after ``axi_aresetn`` rises. The
+AXI outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_aresetn`` falls,
+are low at every ``axi_clk`` edge while it is low, and stay low until the AXI
+reset has been released. A request whose valids are still high at an edge
+after ``axi_aresetn`` has fallen and before the AXI reset takes effect can
+still be taken, although the master sees no handshake.
 
 * A core reset alone clears the datapath, the slot counter, every configuration
   and status register, the BIST controller and the partitions. Outputs are low

@@ -101,22 +101,33 @@ flop in the block sees its reset change only at a clock edge of its domain and
 all reset paths are timed. This keeps a reset edge from reaching part of a
 crossing register in one cycle and the rest in the next. Assertion and release
 therefore take effect at the fourth rising edge of the domain's clock after the
-pin changes. The AXI slave takes the core reset after the second stage, two
+pin changes (the AXI reset's release at the sixth, see below). The AXI slave takes the core reset after the second stage, two
 cycles ahead of the core logic, so that its ready outputs are low before the
 core logic enters reset, whichever ``core_clk`` edge the reset arrives at. The
 first stage feeds nothing but the second, because it may still be settling. In ``test_mode`` the synchronizer outputs follow the reset pins
 directly, so that reset is controllable during scan.
 
-The registers that the AXI master sees (the ready outputs and the B and R
-valids) are the exception. AXI requires them low for as long as
-``axi_aresetn`` is low, which a synchronized assertion cannot give at the
-first edges. They are cleared by a two-flop synchronizer of their own that
-is cleared directly by the pin and released through its two stages, and they
-stay cleared until the four-flop synchronizer has released the rest of the AXI
-logic. They drive only the port and the slave's own state, not the crossing
-registers. The slave takes a request only at an edge at which its ready and
-the master's valids are high together, so a request that the master
-withdraws in reset is never taken.
+The AXI reset has one more stage in front. AXI requires the B and R valids
+low for as long as ``axi_aresetn`` is low, which a synchronized assertion
+cannot give at the first edges, and the slave holds its ready outputs low
+with them. The pin therefore enters a two-flop synchronizer that it clears
+directly and that releases through its two stages, and the four-flop
+synchronizer of the AXI domain samples that synchronizer's output instead of
+the pin. A pulse that clears the port thus always resets the AXI logic too.
+The AXI reset takes effect at the fourth ``axi_clk`` edge after the pin falls
+and is released at the sixth edge after it rises.
+
+The ready and valid outputs are copies of the slave's own ready and valid
+registers. The copies are cleared by the two-flop synchronizer, held cleared
+until the four-flop synchronizer releases, and drive only the pins. The
+slave's state and the crossing registers follow the originals, which the
+four-flop synchronizer resets, so the pin reaches no logic but the port
+without synchronization. The slave takes a request only at an edge at which
+its ready and the master's valids are high together, so a request that the
+master withdraws in reset is not taken. AXI has the master drive its valids
+low during reset. A request whose valids are still high at an edge after the
+pin has fallen and before the AXI reset takes effect can still be taken, and
+a write so taken is performed, although the master sees no handshake.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
 have no synchronizer of their own. Each partition's copy passes one more
@@ -457,14 +468,16 @@ The FFT window of the reference branch's symbol is the 1,024 samples that end
 at the next boundary, which the D and P in effect place. ``out_sym_start``
 therefore marks output slot B - 1,024 for every boundary B that comes at
 least 1,024 slots after the boundary before it, while the reference is
-locked at that slot. A boundary period shorter than 1,024 slots, which only a
-first lock, a change of D or a change of reference can give, gets no tag.
-The tag travels with the data through the same fixed latency.
+locked at that slot. A boundary period shorter than 1,024 slots follows only
+a first lock or a change of D, and gets no tag. The tag travels with the data
+through the same fixed latency. A window that begins less than 64 slots after
+a first lock or a change of D can hold that boundary's transients: the
+reloaded taps' zero outputs and the steps of d.
 
 Successive tags are as far apart as the boundaries that they precede: 1,151,
-1,152 or 1,153 slots while D is unchanged and P moves by at most one. They are
-never less than 1,024 slots apart, and across one first lock, change of D or
-change of reference at most 2,175.
+1,152 or 1,153 slots while the lock holds and D is unchanged. They are never
+less than 1,024 slots apart, and across one change of D at most 2,176. There
+is no tag while the reference is not locked.
 
 The top returns the reference branch's output z_ref(t) to every partition each
 slot (``ref_i``, ``ref_q``), and zero when there is no reference.
