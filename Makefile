@@ -9,7 +9,7 @@ TOP_LOGS = build/dcb/logs/ihp-sg13g2/dcb/base
 branch_pair_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/branch_pair/config.mk WORK_HOME=$(CURDIR)/build/branch_pair
 dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR)/build/dcb
 
-.PHONY: ci tables function axi-timing axi-timing-fault early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
+.PHONY: ci tables function axi-timing axi-timing-fault first-slot early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
 	dcb-synth dcb-place dcb-report images images-routed clean all branch_pair-final dcb-final signoff layer-rc
 
 CI = build/ci
@@ -47,6 +47,12 @@ early: branch_pair-abstract dcb-synth
 # fail on a wrong figure
 axi-timing:
 	bash tests/cases/axi_timing/run.sh $(CURDIR)/$(CI)/axi_timing
+
+# window 0 after core resets with the first valid in each phase of a slot,
+# with six interpolator taps, the size at which the delay line's first write
+# depends on that phase
+first-slot:
+	bash tests/cases/first_slot/run.sh $(CURDIR)/$(CI)/first_slot 6
 
 axi-timing-fault:
 	mkdir -p $(CI)/axi_timing_fault

@@ -43,7 +43,10 @@ module bp_slot_control
 
   // phase counter, zero in the in_slot cycle
   // its next value also loads the local copies in the other units
-  assign phase_next = in_slot ? 2'd1 : cycle_phase + 2'd1;
+  // The counter waits at zero for the first in_slot after reset. Counting
+  // from the reset release instead would let units that schedule by phase
+  // enter slot 0 part-way, as the delay line's write address load does.
+  assign phase_next = in_slot ? 2'd1 : started ? cycle_phase + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

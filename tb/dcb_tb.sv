@@ -156,6 +156,9 @@ module dcb_tb;
   int sample_i [BRANCHES];
   int sample_q [BRANCHES];
 
+  // q of the last four windows as QUALH and QUALL hold it, also for a report that is not valid
+  longint window_q [4][BRANCHES];
+
   // configuration as written, for the models of new segments
   int cfg_k = 8;
   int cfg_margin = 2;
@@ -275,6 +278,9 @@ module dcb_tb;
       if (counting && model != null) begin
         expect_t e;
         model.step(sample_i, sample_q, in_step);
+        if (model.t % SYMBOL_LEN == 0)
+          for (int b = 0; b < BRANCHES; b++)
+            window_q[int'((model.t / SYMBOL_LEN - 1) % 4)][b] = model.peak_q[b] & 31'h7fffffff;
         e.cycle = cycle + LATENCY;
         e.slot = counter_slot;
         e.push = cycle;
@@ -697,8 +703,9 @@ module dcb_tb;
   endtask
 
   // core reset pin low for some cycles, released so that the first valid after the
-  // synchronized release starts slot 0; in test mode the synchronizer is bypassed
-  task automatic core_reset(int length);
+  // synchronized release starts slot 0, or comes late cycles after the earliest
+  // cycle in which it could; in test mode the synchronizer is bypassed
+  task automatic core_reset(int length, int late = 0);
     longint asserted;
     longint released;
     int lag;
@@ -720,7 +727,7 @@ module dcb_tb;
       if (s_axi_awready || s_axi_wready || s_axi_arready)
         fail("AXI ready high during core reset");
     end
-    while ((cycle - grid_origin) % 4 != (test_mode ? 1 : 0))
+    while ((cycle - grid_origin) % 4 != ((test_mode ? 1 : 0) + 4 - late) % 4)
       @(negedge clk);
     released = cycle;
     rst_n = 1'b1;
@@ -935,7 +942,7 @@ module dcb_tb;
     end
   endtask
 
-  // peak, quality and angle of every branch for the latest ready window, peak and angle of invalid ones too
+  // peak, quality and angle of every branch for the latest ready window, also of invalid ones
   task automatic check_reports(string what);
     longint window;
     int w;
@@ -952,13 +959,13 @@ module dcb_tb;
     if (model.report_window[w] != window)
       fail($sformatf("%s: model has no report of window %0d", what, window));
     for (int b = 0; b < BRANCHES; b++) begin
+      longint quality;
+      quality = model.report_valid[w][b] ? model.report_q[w][b] : window_q[w][b];
       expected_value[0] = 16'(model.report_peak[w][b]);
-      expected_value[1] = 16'(model.report_q[w][b] >> 16);
-      expected_value[2] = 16'(model.report_q[w][b]);
+      expected_value[1] = 16'(quality >> 16);
+      expected_value[2] = 16'(quality);
       expected_value[3] = 16'(model.report_angle[w][b]);
       for (int index = 1; index <= 4; index++) begin
-        if ((index == 2 || index == 3) && !model.report_valid[w][b])
-          continue;
         read_register(pair_address(b, index), data);
         if (data[15:0] != expected_value[index - 1])
           fail($sformatf("%s: window %0d branch %0d register %0d reads 0x%04x, expected 0x%04x", what, window, b,
@@ -1178,6 +1185,10 @@ module dcb_tb;
     if (!model.lock)
       fail("not locked after the reset in test mode");
     check_top_registers();
+
+    // The first-slot resets run here too, because the sign-off takes at most
+    // twelve runs of the bench.
+    first_slot_resets();
   endtask
 
   task automatic run_axi_reset();
@@ -1569,6 +1580,26 @@ module dcb_tb;
     check_correlation(8 * SYMBOL_LEN, 9 * SYMBOL_LEN - 1, 0.95, "ref_loss");
   endtask
 
+  // window 0 after core resets whose first valid falls in each phase of a slot
+  // counted from the release
+  task automatic first_slot_resets();
+    for (int late = 0; late < 4; late++) begin
+      core_reset(9, late);
+      wait_slot(0);
+      $display("slot 0 in cycle %0d", c0);
+      check_reports($sformatf("first valid %0d cycles late", late));
+    end
+  endtask
+
+  task automatic run_first_slot();
+    spread_branches('{0, 1, -1, 2, -2, 0, 1, -1});
+    stim.transmit(8000, 500);
+    bring_up();
+    start_traffic();
+    wait_slot(8);
+    first_slot_resets();
+  endtask
+
   // test selection, watchdog and verdict
 
   function automatic void verdict();
@@ -1625,6 +1656,7 @@ module dcb_tb;
       "bist_traffic": run_bist_traffic();
       "late_early": run_late_early();
       "ref_loss": run_ref_loss();
+      "first_slot": run_first_slot();
       default: fail($sformatf("unknown test %s", test));
     endcase
     verdict();
