@@ -93,11 +93,12 @@ set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
 
 # test controls in the flow
 if {$mode eq "flow"} {
-  # The flow repairs with scan_en free, so that shift paths get hold repair.
-  # scan_en changes only in shift at 40 ns or with the clocks stopped, and
-  # sign-off times its real paths in the four modes without this exception
-  # (held by case analysis, or at the shift period). Setup at the functional
-  # period would only grow buffer trees on paths that never run at that speed.
+  # The flow repairs with scan_en free, so that shift paths and the scan_en
+  # network get hold repair. scan_en changes only at the 40 ns shift period
+  # or with the clocks stopped. Sign-off's shift mode leaves it free and times
+  # its setup and hold at that period without this exception, and the other
+  # modes hold it at 0. Setup at the functional period would only grow buffer
+  # trees on paths that never run at that speed.
   set_false_path -setup -from [get_ports scan_en]
 
   # test_mode only selects the reset bypass, which shift and capture time

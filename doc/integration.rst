@@ -224,8 +224,10 @@ Scan and memory BIST are described for the test team in the test
 description (Hollyhock-DCB test description). The block has 16 scan chains
 on ``scan_in[15:0]`` and ``scan_out[15:0]``, three in each partition and four
 at the top. Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, capture with
-``test_mode`` = 1 and ``scan_en`` = 0. Memory BIST runs in functional mode and
-is started and read over the AXI4-Lite port.
+``test_mode`` = 1 and ``scan_en`` = 0. ``scan_en`` may change only while the
+clocks run at the 40 ns shift period or are stopped, because the block times
+its paths at that period alone. Memory BIST runs in functional mode and is
+started and read over the AXI4-Lite port.
 
 Hand-off views
 --------------

@@ -38,10 +38,41 @@ so all gated clocks run during shift, while in capture the gates follow
 their functional enables.
 
 ``scan_en`` may change only while the clocks run at the shift period or are
-stopped, because its paths are timed at 40 ns alone. Sign-off times
+stopped, because its paths are timed at 40 ns alone. A pattern must
+therefore leave a whole 40 ns period between a change of ``scan_en`` and the
+next clock edge, after the last shift edge as well as after the capture.
+Sign-off's shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free,
+and it times setup and hold on every path from the pin to the scan enables
+of the scan flops, the test enables of the clock gates and the partitions'
+``scan_en`` pins. The other modes hold ``scan_en`` at 0. Sign-off times
 ``test_mode``, ``scan_en`` and ``scan_in`` with 3.5 ns of input delay and
 ``scan_out`` with 3.9 ns of output delay against ``clk``, as for the data
 edges.
+
+The delay of the ``scan_en`` network below is reported by ``make
+scan-enable`` on the final databases, in the shift mode's constraints and
+with sign-off's parasitics of each corner. Arrivals count from the level's
+``scan_en`` pin, and slacks cover every path from it. A partition's flops
+see ``scan_en`` after the top's delay to the partition pin and the
+partition's own delay from that pin.
+
+=========== ======= ============= ============= ============= ============ ============
+level       corner  latest at     latest at     latest at     worst setup  worst hold
+                    scan flops    clock gates   partition     slack (ns)   slack (ns)
+                    (ns)          (ns)          pins (ns)
+=========== ======= ============= ============= ============= ============ ============
+partition   slow    PENDING       PENDING                     PENDING      PENDING
+partition   fast    PENDING       PENDING                     PENDING      PENDING
+top         slow    PENDING       PENDING       PENDING       PENDING      PENDING
+top         fast    PENDING       PENDING       PENDING       PENDING      PENDING
+=========== ======= ============= ============= ============= ============ ============
+
+The entries marked PENDING are filled from the first routed run of both
+levels with these constraints. At placement, with the placement estimate and
+ideal clocks, the partition's network took 5.35 ns at the slow corner to its
+latest scan flop, and the top's took 7.47 ns to its own latest flop and
+6.21 ns to the partition pins, about 11.6 ns from the pin to the farthest
+partition flop.
 
 Scan chains
 -----------

@@ -1,6 +1,7 @@
 # The project's own reports: flat timing across both levels, the SRAM paths of
-# the partition, and its floorplan. Run from the project's root, for example
-# make -f mk/reports.mk -j4 flat-timing, or include this file in the Makefile.
+# the partition, the scan_en network of both levels, and the floorplan. Run
+# from the project's root, for example make -f mk/reports.mk -j4 flat-timing,
+# or include this file in the Makefile.
 
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_RESULTS ?= build/branch_pair/results/ihp-sg13g2/branch_pair/base
@@ -17,12 +18,12 @@ OPENROAD = openroad -exit -no_splash
 STA = sta -exit -no_splash
 
 .PHONY: reports flat-timing flat-timing-kit flat-timing-placed sram-paths floorplan-report \
-	reports-fault flat-timing-fault flat-verdict-fault sram-paths-fault floorplan-report-fault \
-	liberty-compare liberty-compare-fault FORCE
+	scan-enable scan-enable-placed reports-fault flat-timing-fault flat-verdict-fault sram-paths-fault \
+	floorplan-report-fault scan-enable-fault liberty-compare liberty-compare-fault FORCE
 
-reports: flat-timing sram-paths floorplan-report
+reports: flat-timing sram-paths scan-enable floorplan-report
 
-reports-fault: flat-timing-fault sram-paths-fault floorplan-report-fault
+reports-fault: flat-timing-fault sram-paths-fault floorplan-report-fault scan-enable-fault
 
 # flat timing, one session for each mode and corner
 FLAT_MODES = func shift capture bist
@@ -94,6 +95,47 @@ sram-paths:
 		$(OPENROAD) scripts/reports/sram_paths.tcl > $(REPORTS)/sram/sram_paths.log 2>&1; \
 		status=$$?; tail -18 $(REPORTS)/sram/sram_paths.log; exit $$status
 
+# The scan_en network in shift mode, one session for each level and corner,
+# on the final database with sign-off's parasitics of that corner. The flow's
+# run target reads the corner's views, the partition's among the top's.
+NUM_CORES ?= 4
+SCAN_ENABLE_LEVELS ?= branch_pair dcb
+SCAN_ENABLE_CORNERS = slow fast
+scan_enable_sessions = $(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(SCAN_ENABLE_CORNERS),$(1)/$(level)/$(corner).txt))
+level_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
+level_out = $(if $(filter dcb,$(1)),$(TOP_OUT),$(PARTITION_OUT))
+level_results = $(if $(filter dcb,$(1)),$(TOP_RESULTS),$(PARTITION_RESULTS))
+signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+# $(1) level, $(2) corner, $(3) database, $(4) parasitics or empty, $(5) report,
+# $(6) further variables for the script
+scan_enable = $(call level_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/reports/scan_enable.tcl \
+	RUN_LOG_NAME_STEM=scan_enable_$(2) CORNERS=$(2) ODB=$(CURDIR)/$(3) SPEF=$(if $(4),$(CURDIR)/$(4)) \
+	REPORT=$(CURDIR)/$(5) $(6) > $(basename $(5)).log 2>&1
+
+SCAN_ENABLE = $(REPORTS)/scan_enable
+
+scan-enable: $(call scan_enable_sessions,$(SCAN_ENABLE))
+
+$(SCAN_ENABLE)/%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	$(call scan_enable,$(*D),$(*F),$(call level_out,$(*D))/layout/final.odb,$(call level_out,$(*D))/parasitics/$(call signoff_corner,$(*F)).spef,$@) \
+		|| { tail -20 $(basename $@).log; exit 1; }
+	cat $@
+
+# The same report on the placed databases, with the placement estimate and
+# ideal clocks. It stands for no sign-off.
+scan-enable-placed: $(call scan_enable_sessions,$(PLACED)/scan_enable)
+
+$(PLACED)/scan_enable/%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	$(call scan_enable,$(*D),$(*F),$(call level_results,$(*D))/3_place.odb,,$@,CLOCKS=ideal) \
+		|| { tail -20 $(basename $@).log; exit 1; }
+	cat $@
+
 # utilization and channels at the start of placement, hold cells after repair
 FLOORPLAN_ODB ?= $(PARTITION_RESULTS)/3_1_place_gp_skip_io.odb
 TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
@@ -152,6 +194,17 @@ sram-paths-fault:
 	! FLOW_HOME=$(FLOW_HOME) ODB=$(SRAM_ODB) SPEF=$(SRAM_SPEF) CLOCKS=$(CLOCKS) REQUIRED=2.0 OUT=$(FAULTS)/sram \
 		$(OPENROAD) scripts/reports/sram_paths.tcl > $(FAULTS)/sram_paths.log 2>&1
 	grep "^FAIL" $(FAULTS)/sram_paths.log
+
+# The scan_en report must fail where the shift mode holds scan_en, as it did
+# before, on the placed partition.
+scan-enable-fault:
+	mkdir -p $(FAULTS)/scan_enable
+	test -f $(PARTITION_RESULTS)/3_place.odb
+	( cat constraints/modes/shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]" ) > $(FAULTS)/scan_enable/shift_held.sdc
+	! $(call scan_enable,branch_pair,slow,$(PARTITION_RESULTS)/3_place.odb,,$(FAULTS)/scan_enable/held.txt,CLOCKS=ideal \
+		MODE_SDC=$(CURDIR)/$(FAULTS)/scan_enable/shift_held.sdc)
+	test -f $(FAULTS)/scan_enable/held.txt
+	grep "^FAIL no setup path from scan_en" $(FAULTS)/scan_enable/held.txt
 
 floorplan-report-fault:
 	mkdir -p $(FAULTS)

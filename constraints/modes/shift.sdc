@@ -1,5 +1,6 @@
-# test mode, so reset follows the pin and clock gates open on scan_en
+# test mode, so reset follows the pin
 set_case_analysis 1 [get_ports test_mode]
 
-# every flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops, the clock gates'
+# test enables and the partitions are timed against the 40 ns shift clocks.
+# No other mode times them, because the others hold it at 0.
