@@ -237,16 +237,19 @@ and ``build/handoff/branch_pair`` from the final databases as they stand, and
 never runs the flow. ``make dcb-final`` builds the partition and then the top
 to GDS. A level's views are written again only when the content of a file
 they are made from changes. Each level's ``manifest.tsv`` gives each view's
-SHA-256, the files it was made from with their SHA-256, and the commit at
-which it was written.
+SHA-256, the files it was made from with their SHA-256, the commit at which
+it was written and what it holds.
 
 ============== ========= ============== ======================== =============================== =======================
 view           level     corner         mode                     file                            made from
 ============== ========= ============== ======================== =============================== =======================
 GDS            top                                               ``dcb.gds``                     run t38, RTL of e09bbc5
 LEF abstract   top                                               ``dcb.lef``                     run t38, RTL of e09bbc5
-Liberty        top       slow, typ,     functional               ``dcb_slow.lib``,               run t38, RTL of e09bbc5
-                         fast                                    ``dcb_typ.lib``,
+Liberty        top       slow, typ,     functional               ``dcb_func_slow.lib``,          the next hand-off
+                         fast                                    ``dcb_func_typ.lib``,
+                                                                 ``dcb_func_fast.lib``
+Liberty        top       slow, typ,     merged (``test_mode``    ``dcb_slow.lib``,               run t38, RTL of e09bbc5
+                         fast           and ``scan_en`` free)    ``dcb_typ.lib``,
                                                                  ``dcb_fast.lib``
 netlist        top                                               ``dcb.v``                       run t38, RTL of e09bbc5
 SPEF           top       nominal                                 ``dcb.spef``                    run t38, RTL of e09bbc5
@@ -254,8 +257,11 @@ SDC            top                      func, shift, capture,    ``dcb_func.sdc`
                                         bist                     for each other mode             hand-off commit
 GDS            partition                                         ``branch_pair.gds``             run p14, RTL of ff77229
 LEF abstract   partition                                         ``branch_pair.lef``             run p14
-Liberty        partition slow, typ,     functional               ``branch_pair_slow.lib``,       run p14
-                         fast                                    ``branch_pair_typ.lib``,
+Liberty        partition slow, typ,     functional               ``branch_pair_func_slow.lib``,  the next hand-off
+                         fast                                    ``branch_pair_func_typ.lib``,
+                                                                 ``branch_pair_func_fast.lib``
+Liberty        partition slow, typ,     merged (``test_mode``    ``branch_pair_slow.lib``,       run p14
+                         fast           and ``scan_en`` free)    ``branch_pair_typ.lib``,
                                                                  ``branch_pair_fast.lib``
 netlist        partition                                         ``branch_pair.v``               run p14
 SPEF           partition nominal                                 ``branch_pair.spef``            run p14
@@ -269,6 +275,29 @@ written by ``make branch_pair-views`` and ``make dcb-views`` (inside ``make
 signoff``) from the final databases of runs p14 and t38 in the clone that
 built them; the top's flow read p14's views from its floorplan on. Each
 manifest names the commit at which its views were written.
+
+The functional views are the block's timing in normal operation. They are
+timed in the functional mode's constraints, with ``test_mode`` and
+``scan_en`` held at 0, so they have no check on either pin, and the reset
+pins have only their paths into the synchronizers. The checks on
+``scan_in`` and the arcs to ``scan_out`` remain, because the scan flops'
+Liberty does not make them depend on the scan enable. The merged views leave
+``test_mode`` and ``scan_en`` free and so hold the arcs of every mode
+together, the reset pins' arcs through the test-mode bypass among them. The
+top's flow and sign-off read the partition's merged views, so that the top's
+shift and capture modes keep the partition's checks on ``scan_en``. The top's
+merged views serve the chip's own timing of its test modes.
+
+Every Liberty view is timed on parasitics extracted again from the final
+database in the way sign-off extracts them: OpenRCX with the kit's nominal
+rules and the technology LEF's via resistance, with the capacitance scaled
+by 1.12 for the slow corner and 0.88 for the fast corner. The kit's rules are
+nominal only, and the two factors are the spread of its other rule sets.
+Release 1.0 holds only the merged views, written from the flow's nominal
+extraction (``6_final.spef``) at all three corners, so its slow view is
+optimistic for setup and insertion delay and its fast view for hold. The
+functional views and the extraction of each corner come with the next
+hand-off.
 
 * The top's GDS contains the partitions, the SRAM macros and the standard
   cells. The netlists are hierarchical, and ``dcb.v`` instantiates

@@ -20,12 +20,20 @@ $(HANDOFF)/dcb/inputs.sha256: $(HANDOFF)/branch_pair/manifest.tsv FORCE
 	python3 scripts/handoff.py stamp dcb $(@D)
 
 # Timing views and abstract go into the level's results, where the top's flow
-# and sign-off read the partition's, one corner a session (flow/write_view.tcl).
-# The old ones are removed first, so that a failed session leaves none behind.
+# and sign-off read the partition's merged views, one corner a session
+# (flow/write_view.tcl). The old views and the old extraction are removed
+# first, so that a failed session leaves no stale view behind, and the first
+# session extracts the level again for all six.
+VIEW_CORNERS = slow typ fast
+view_files = $*.lef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).lib $*_func_$(corner).lib)
+
 $(HANDOFF)/%/manifest.tsv: $(HANDOFF)/%/inputs.sha256
-	rm -f $@ $(addprefix build/$*/results/ihp-sg13g2/$*/base/,$*.lef $*_slow.lib $*_typ.lib $*_fast.lib)
-	for corner in slow typ fast; do \
-	  $($*_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_view.tcl RUN_LOG_NAME_STEM=write_view_$$corner CORNERS=$$corner > /dev/null \
-	    || { tail -20 build/$*/logs/ihp-sg13g2/$*/base/write_view_$$corner.log; exit 1; }; \
+	rm -f $@ $(addprefix build/$*/results/ihp-sg13g2/$*/base/,$(view_files)) build/$*/objects/ihp-sg13g2/$*/base/view_nominal.spef
+	for mode in merged func; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $($*_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_view.tcl RUN_LOG_NAME_STEM=write_view_$${mode}_$$corner \
+	      CORNERS=$$corner VIEW_MODE=$$mode > /dev/null \
+	      || { tail -20 build/$*/logs/ihp-sg13g2/$*/base/write_view_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	python3 scripts/handoff.py write $* $(@D)

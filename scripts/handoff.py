@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hand-off views of one level from its final database, and their manifest."""
 import hashlib
+import os
 import shutil
 import subprocess
 import sys
@@ -34,21 +35,56 @@ def block_views(level):
     return found
 
 
+CORNERS = ("slow", "typ", "fast")
+
+# capacitance of the nominal extraction at each corner, as sign-off scales it
+SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+
+def platform(path):
+    return str(Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2" / path)
+
+
+# the technology LEF gives the cut resistance, the rules the extraction
+def extraction():
+    return [platform("lef/sg13g2_tech.lef"), platform("rcx_patterns.rules")]
+
+
+# whether another level builds this one in as a hardened block
+def is_block(level):
+    for path in Path("signoff").glob("*.toml"):
+        if path.name.endswith(".limits.toml"):
+            continue
+        with open(path, "rb") as file:
+            if any(macro.get("name") == level for macro in tomllib.load(file).get("macro", [])):
+                return True
+    return False
+
+
+# file name, the files it is made from, and what it holds
 def views(level):
     base = results(level)
     database = str(base / "6_final.odb")
     parasitics = str(base / "6_final.spef")
     level_sdc = f"constraints/{level}.sdc"
+    made = [database, *extraction(), "flow/write_view.tcl"]
+    merged = "merged modes (test_mode and scan_en free" + (", read by the top's flow and sign-off)" if is_block(level) else ")")
     table = {
-        f"{level}.gds": [str(base / "6_final.gds")],
-        f"{level}.lef": [database, "flow/write_view.tcl"],
+        f"{level}.gds": ([str(base / "6_final.gds")], "layout"),
+        f"{level}.lef": ([database, "flow/write_view.tcl"], "abstract"),
     }
-    for corner in ("slow", "typ", "fast"):
-        table[f"{level}_{corner}.lib"] = [database, parasitics, level_sdc, "flow/write_view.tcl"] + block_views(level)
-    table[f"{level}.v"] = [str(base / "6_final.v")]
-    table[f"{level}.spef"] = [parasitics]
+    for corner in CORNERS:
+        extracted = f"sign-off's extraction with capacitance x{SCALE[corner]:g}"
+        table[f"{level}_func_{corner}.lib"] = (
+            made + ["constraints/modes/func.sdc", level_sdc] + block_views(level),
+            f"Liberty, {corner} corner, functional mode (test_mode and scan_en at 0), {extracted}")
+        table[f"{level}_{corner}.lib"] = (
+            made + [level_sdc] + block_views(level),
+            f"Liberty, {corner} corner, {merged}, {extracted}")
+    table[f"{level}.v"] = ([str(base / "6_final.v")], "netlist")
+    table[f"{level}.spef"] = ([parasitics], "the flow's nominal extraction")
     for mode, files in modes(level):
-        table[f"{level}_{mode}.sdc"] = files
+        table[f"{level}_{mode}.sdc"] = (files, f"constraints of mode {mode}")
     return table
 
 
@@ -56,6 +92,7 @@ def inputs(level):
     base = results(level)
     files = [str(base / f"6_final.{kind}") for kind in ("odb", "gds", "v", "spef")]
     files += ["flow/write_view.tcl", f"flow/{level}/config.mk", f"signoff/{level}.toml", "scripts/handoff.py"]
+    files += extraction()
     for mode, sdc in modes(level):
         files += sdc
     files += block_views(level)
@@ -141,8 +178,9 @@ def write(level, out):
         f"{level}.v": base / "6_final.v",
         f"{level}.spef": base / "6_final.spef",
     }
-    for corner in ("slow", "typ", "fast"):
-        copies[f"{level}_{corner}.lib"] = base / f"{level}_{corner}.lib"
+    for corner in CORNERS:
+        for name in (f"{level}_{corner}.lib", f"{level}_func_{corner}.lib"):
+            copies[name] = base / name
     for name, source in copies.items():
         shutil.copyfile(source, out / name)
 
@@ -158,12 +196,12 @@ def write(level, out):
     table = views(level)
     lines = (out / "inputs.sha256").read_text().splitlines()
     known = {path: digest for digest, path in (line.split("  ", 1) for line in lines)}
-    revision = commit(inputs(level))
-    rows = ["file\tsha256\tsource\tcommit"]
-    for name, paths in table.items():
-        rows.append(f"{name}\t{checksum(out / name)}\t{' '.join(paths)}\t{revision}")
+    revision = commit([path for path in inputs(level) if not os.path.isabs(path)])
+    rows = ["file\tsha256\tsource\tcommit\tcontent"]
+    for name, (paths, content) in table.items():
+        rows.append(f"{name}\t{checksum(out / name)}\t{' '.join(paths)}\t{revision}\t{content}")
     for path, digest in known.items():
-        rows.append(f"{path}\t{digest}\tinput\t{revision}")
+        rows.append(f"{path}\t{digest}\tinput\t{revision}\t")
     (out / "manifest.tsv").write_text("\n".join(rows) + "\n")
     print(f"handoff: {level}: {len(table)} views in {out}")
 
