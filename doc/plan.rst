@@ -1271,8 +1271,9 @@ partition's pin positions and the placed top of t9, except where t9 put a
 register away from its partition. There the intended place is used: the
 slot strobe counts from the valid register of branch 0 to the pin of
 ``u_pair3``, and the reset from the stage beside the pin (t9 placed the stage
-of ``u_pair1`` 0.98 mm away, which leaves 0.33 ns of margin). ``test_mode`` and
-``scan_en`` are held by case analysis in every mode and take 3.5 ns. The scan
+of ``u_pair1`` 0.98 mm away, which leaves 0.33 ns of margin). ``test_mode`` is
+held by case analysis in every mode, and ``scan_en`` in every mode but shift,
+which times it at the 40 ns period. Both take 3.5 ns. The scan
 inputs count the tester's 3.5 ns at the south pins, and the scan outputs the
 top's 3.9 ns there, as measured in t9.
 
