@@ -87,7 +87,7 @@
       "+test=valid_slip",
       "+test=delay_limits",
       "+test=bist_traffic",
-      "+test=late_early",
+      "+test=late_early,tag_jump",
       "+test=ref_loss"
     ]
   },

@@ -601,7 +601,7 @@ package dcb_model_pkg;
       end
       out_i = any_weight ? int'(sat16(rnd(rnd(acc_i, 14) * recip, 19))) : 0;
       out_q = any_weight ? int'(sat16(rnd(rnd(acc_q, 14) * recip, 19))) : 0;
-      out_tag = lock && t == last_boundary + CP_LEN;
+      out_tag = lock && next_boundary - t == DELAY_LINE_LEN;
 
       t++;
     endfunction

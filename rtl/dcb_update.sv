@@ -94,7 +94,6 @@ module dcb_update (
   logic              step_clk;
   logic              effect_clk;
   logic              status_clk;
-  logic [7:0]        since;
 
   function automatic logic signed [11:0] fold(input logic signed [11:0] value);
     if (value >= 12'sd576) begin
@@ -452,19 +451,10 @@ module dcb_update (
     end
   end
 
-  // symbol tag at B + 128 while locked
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since <= 8'hff;
-    end else if (slot_end) begin
-      if (count == 11'd0) begin
-        since <= 8'd1;
-      end else if (since != 8'hff) begin
-        since <= since + 8'd1;
-      end
-    end
-  end
-
-  assign tag = slot_start && status_lock && since == 8'(CP_LEN);
+  // symbol tag on the first sample of the window that ends at the next
+  // boundary; a period of exactly 1024 puts it in the boundary slot itself
+  assign tag = slot_start
+            && status_lock
+            && (count == 11'(DELAY_LINE_LEN) || (count == 11'd0 && gap == 11'(DELAY_LINE_LEN)));
 
 endmodule

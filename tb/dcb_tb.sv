@@ -6,6 +6,7 @@ module dcb_tb;
 
   localparam int LATENCY = FIXED_LATENCY;
   localparam int AXI_TIMEOUT = 400;
+  localparam int TAG_GAP_MAX = 2175;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -132,6 +133,7 @@ module dcb_tb;
   // bench state
 
   string test;
+  string tests [$];
   int errors = 0;
   int mismatches = 0;
   dcb_stimulus stim;
@@ -189,6 +191,10 @@ module dcb_tb;
   longint deviation_cycle [$];
   int deviation_size [$];
 
+  // per input slot, branch 0's transmit index and the model's lock
+  longint record_source [];
+  bit record_lock [];
+
   longint last_valid_cycle = -1;
   int interval_min = 1000;
   int interval_max = 0;
@@ -223,6 +229,8 @@ module dcb_tb;
     record_i = new[200000];
     record_q = new[200000];
     record_tag = new[200000];
+    record_source = new[200000];
+    record_lock = new[200000];
     tag_slots.delete();
     segment_offset = stim_index;
   endfunction
@@ -281,6 +289,10 @@ module dcb_tb;
         e.out_i = model.out_i;
         e.out_q = model.out_q;
         e.tag = model.out_tag;
+        if (counter_slot < record_source.size()) begin
+          record_source[counter_slot] = stim_index - stim.lag[0] + LEAD;
+          record_lock[counter_slot] = model.lock;
+        end
         e.shadowed = shadow != null;
         e.shadow_i = 0;
         e.shadow_q = 0;
@@ -883,6 +895,135 @@ module dcb_tb;
     end
     if (count < 4)
       fail($sformatf("only %0d tags after slot %0d", count, from_slot));
+  endtask
+
+  // normalized correlation of 16 output samples from slot t onwards (or back) with the
+  // branch 0 input that a delay of D slots would have made them from
+  function automatic real delay_match(longint t, int delay, bit backward, longint last);
+    real acc_r;
+    real acc_i;
+    real power_out;
+    real power_tx;
+    acc_r = 0.0;
+    acc_i = 0.0;
+    power_out = 0.0;
+    power_tx = 0.0;
+    for (int j = 0; j < 16; j++) begin
+      longint u;
+      longint m;
+      real oi;
+      real oq;
+      real ti;
+      real tq;
+      u = backward ? t - j : t + j;
+      if (u < 0 || u > last || u - delay < 0)
+        return 0.0;
+      m = record_source[u - delay];
+      if (m < 0 || m >= stim.tx_i.size())
+        return 0.0;
+      oi = real'(record_i[u]);
+      oq = real'(record_q[u]);
+      ti = real'(stim.tx_i[m]);
+      tq = real'(stim.tx_q[m]);
+      acc_r += oi * ti + oq * tq;
+      acc_i += oq * ti - oi * tq;
+      power_out += oi * oi + oq * oq;
+      power_tx += ti * ti + tq * tq;
+    end
+    if (power_out == 0.0 || power_tx == 0.0)
+      return 0.0;
+    return $sqrt((acc_r * acc_r + acc_i * acc_i) / (power_out * power_tx));
+  endfunction
+
+  // symbol position of transmit sample m, for messages
+  function automatic int tx_position(longint m);
+    for (longint k = m; k >= 0 && k > m - SYMBOL_LEN; k--)
+      if (stim.body_start[k])
+        return m - k < DELAY_LINE_LEN ? int'(m - k) + CP_LEN : int'(m - k) - DELAY_LINE_LEN;
+    return -1;
+  endfunction
+
+  // Every tag must open a symbol body of the reference that the output carries whole while
+  // locked, and every such body must have its tag. The delay of each output sample is found
+  // from the data, against the stimulus, among the delays that the test wrote. This needs
+  // every branch on one lag.
+  task automatic check_windows(longint first, longint last, int delays [$], output int bodies);
+    int delay_of [];
+    int candidates [$];
+    int filled;
+    longint previous;
+
+    foreach (delays[i])
+      for (int k = -2; k <= 2; k++)
+        candidates.push_back(delays[i] + k);
+    delay_of = new[last + 1];
+    for (longint t = 0; t <= last; t++) begin
+      delay_of[t] = -1;
+      if (t < first || (record_i[t] == 0 && record_q[t] == 0))
+        continue;
+      if (t > first && delay_of[t - 1] >= 0 &&
+          (delay_match(t, delay_of[t - 1], 1'b0, last) > 0.9 || delay_match(t, delay_of[t - 1], 1'b1, last) > 0.9)) begin
+        delay_of[t] = delay_of[t - 1];
+        continue;
+      end
+      foreach (candidates[i])
+        if (delay_match(t, candidates[i], 1'b0, last) > 0.9 || delay_match(t, candidates[i], 1'b1, last) > 0.9)
+          delay_of[t] = candidates[i];
+    end
+
+    // the zero samples after a reload belong to the new delay
+    filled = 0;
+    for (longint t = last - 1; t >= first; t--) begin
+      if (delay_of[t] < 0 && record_i[t] == 0 && record_q[t] == 0 && delay_of[t + 1] >= 0 && filled < TAPS) begin
+        delay_of[t] = delay_of[t + 1];
+        filled++;
+      end else if (delay_of[t] >= 0) begin
+        filled = 0;
+      end
+    end
+
+    bodies = 0;
+    previous = -1;
+    for (longint s = first; s <= last; s++) begin
+      bit whole;
+      longint m;
+      m = delay_of[s] >= 0 ? record_source[s - delay_of[s]] : -1;
+      whole = m >= 0 && stim.body_start[m] && s + DELAY_LINE_LEN - 1 <= last;
+      for (int j = 0; whole && j < DELAY_LINE_LEN; j++)
+        whole = delay_of[s + j] == delay_of[s] && record_source[s + j - delay_of[s]] == m + j && record_lock[s + j];
+      if (whole)
+        bodies++;
+      if (record_tag[s] && !whole) begin
+        if (m < 0)
+          fail($sformatf("tag at slot %0d on a sample that matches no written D", s));
+        else
+          fail($sformatf("tag at slot %0d on symbol position %0d (D = %0d), not on a body start carried whole while locked",
+                         s, tx_position(m), delay_of[s]));
+      end
+      if (whole && !record_tag[s])
+        fail($sformatf("no tag at slot %0d, where a body starts that the output carries whole while locked (D = %0d)",
+                       s, delay_of[s]));
+
+      // spacing of successive tags while the lock holds
+      if (record_tag[s]) begin
+        bit locked;
+        bit same_delay;
+        longint gap;
+        locked = previous >= 0;
+        same_delay = previous >= 0;
+        for (longint u = previous; locked && u <= s; u++) begin
+          locked = record_lock[u];
+          if (delay_of[u] >= 0 && delay_of[u] != delay_of[s])
+            same_delay = 1'b0;
+        end
+        gap = s - previous;
+        if (locked && (gap < DELAY_LINE_LEN || gap > TAG_GAP_MAX))
+          fail($sformatf("tags at slots %0d and %0d are %0d apart", previous, s, gap));
+        if (locked && same_delay && (gap < SYMBOL_LEN - 1 || gap > SYMBOL_LEN + 1))
+          fail($sformatf("tags at slots %0d and %0d are %0d apart with D unchanged", previous, s, gap));
+        previous = s;
+      end
+    end
   endtask
 
   task automatic check_top_registers();
@@ -1569,6 +1710,67 @@ module dcb_tb;
     check_correlation(8 * SYMBOL_LEN, 9 * SYMBOL_LEN - 1, 0.95, "ref_loss");
   endtask
 
+  task automatic run_tag_jump();
+    int bodies;
+    int tags;
+
+    // after another test the core is reset and the counter starts again at slot 0
+    if (traffic) begin
+      core_reset(9);
+    end else begin
+      bring_up();
+      start_traffic();
+    end
+    wait_slot(0);
+
+    // every branch the same, symbols ending at slot 653 of the window
+    stim = new(23);
+    stim.sharp = 1'b1;
+    stim.transmit(int'(segment_offset) + 17000, int'((segment_offset + LEAD + 654) % SYMBOL_LEN));
+
+    // first lock at 2,941 moves P from 0 to 653: a period of 653, so no tag
+    set_delay(636);
+
+    // D from 636 to 49 at 4,746: a period of 1,717, tag at 5,439
+    wait_slot(4000);
+    wait_quiet();
+    set_delay(49);
+
+    // D back to 636 at 7,615: a period of 587, so no tag
+    wait_slot(6700);
+    wait_quiet();
+    set_delay(636);
+
+    // A short gap out of step on every branch clears the lock at 10,506. The symbols move
+    // 300 slots later at the same time, so P moves from 653 to 953 at the lock at
+    // 11,658, a period of 1,452 with its tag at 12,086.
+    wait_slot(10000);
+    for (int b = 0; b < BRANCHES; b++) begin
+      stop[b] = 1'b1;
+      stim.lag[b] = 300;
+    end
+    wait_slot(counter_slot + 4);
+    for (int b = 0; b < BRANCHES; b++)
+      stop[b] = 1'b0;
+
+    // D from 636 to 508 at 13,110: a period of exactly 1,024, tagged in the boundary slot
+    wait_slot(12000);
+    wait_quiet();
+    set_delay(508);
+
+    wait_slot(15320);
+    check_windows(0, 15300, '{636, 49, 508}, bodies);
+    tags = 0;
+    for (int t = 0; t <= 15300; t++)
+      if (record_tag[t]) begin
+        $display("tag_jump: tag at slot %0d", t);
+        tags++;
+      end
+    $display("tag_jump: %0d tags, %0d bodies carried whole while locked", tags, bodies);
+    if (bodies != 8)
+      fail($sformatf("%0d symbol bodies carried whole while locked, expected 8", bodies));
+  endtask
+
   // test selection, watchdog and verdict
 
   function automatic void verdict();
@@ -1587,8 +1789,12 @@ module dcb_tb;
     $finish;
   endfunction
 
+  // each test of a run gets its own allowance
+  longint watchdog_cycle = 16 * SYMBOL_LEN * 4;
+
   initial begin
-    wait_cycles(16 * SYMBOL_LEN * 4);
+    while (cycle < watchdog_cycle)
+      @(negedge clk);
     fail("watchdog");
     verdict();
   end
@@ -1612,7 +1818,29 @@ module dcb_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
 
-    case (test)
+    // a run may name several tests, separated by commas
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          tests.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test.substr(i, i)};
+        end
+      end
+    end
+
+    foreach (tests[i]) begin
+      watchdog_cycle = cycle + 16 * SYMBOL_LEN * 4;
+      run_test(tests[i]);
+    end
+    verdict();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "bist_stuck": run_bist_stuck();
       "core_reset": run_core_reset();
@@ -1625,9 +1853,9 @@ module dcb_tb;
       "bist_traffic": run_bist_traffic();
       "late_early": run_late_early();
       "ref_loss": run_ref_loss();
-      default: fail($sformatf("unknown test %s", test));
+      "tag_jump": run_tag_jump();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    verdict();
-  end
+  endtask
 
 endmodule

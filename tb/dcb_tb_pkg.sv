@@ -4,6 +4,7 @@ package dcb_tb_pkg;
 
   localparam real PI = 3.14159265358979;
   localparam int LEAD = 64;
+  localparam int SHARP_SPAN = 8;
 
   function automatic int round_real(real x);
     return x >= 0.0 ? $rtoi(x + 0.5) : -$rtoi(-x + 0.5);
@@ -25,6 +26,7 @@ package dcb_tb_pkg;
     real noise;
     real noise_gain [BRANCHES];
     real frequency;
+    bit sharp;
     bit [31:0] state;
 
     function new(int seed);
@@ -32,6 +34,7 @@ package dcb_tb_pkg;
       amplitude = 2500;
       noise = 40.0;
       frequency = 0.0;
+      sharp = 1'b0;
       for (int b = 0; b < BRANCHES; b++) begin
         gain[b] = 1.0;
         phase_deg[b] = 0.0;
@@ -74,6 +77,8 @@ package dcb_tb_pkg;
     function void transmit(int samples, int first);
       int body_i [DELAY_LINE_LEN];
       int body_q [DELAY_LINE_LEN];
+      int last_i [DELAY_LINE_LEN];
+      int last_q [DELAY_LINE_LEN];
       int n;
       int k;
       tx_i = new[samples];
@@ -85,12 +90,30 @@ package dcb_tb_pkg;
       end
       n = first;
       k = 0;
+      for (int i = 0; i < DELAY_LINE_LEN; i++) begin
+        last_i[i] = first - DELAY_LINE_LEN + i >= 0 ? tx_i[first - DELAY_LINE_LEN + i] : 0;
+        last_q[i] = first - DELAY_LINE_LEN + i >= 0 ? tx_q[first - DELAY_LINE_LEN + i] : 0;
+      end
       while (n < samples) begin
         int cp;
         cp = prefix_of(k);
         for (int i = 0; i < DELAY_LINE_LEN; i++) begin
           body_value(body_i[i], body_q[i]);
         end
+
+        // With a magnitude of |re| + |im|, one unmatched product next to the 127 matched ones
+        // can outweigh the peak itself. Sharp symbols negate the SHARP_SPAN products on either
+        // side of the peak against the samples before them, so that the peak is unique and lies
+        // on the symbol's last sample.
+        if (sharp)
+          for (int j = 0; j < SHARP_SPAN; j++) begin
+            body_i[DELAY_LINE_LEN - CP_LEN + j] = -last_i[j];
+            body_q[DELAY_LINE_LEN - CP_LEN + j] = -last_q[j];
+            body_i[DELAY_LINE_LEN - CP_LEN - 1 - j] = -last_i[DELAY_LINE_LEN - 1 - j];
+            body_q[DELAY_LINE_LEN - CP_LEN - 1 - j] = -last_q[DELAY_LINE_LEN - 1 - j];
+          end
+        last_i = body_i;
+        last_q = body_q;
         for (int i = 0; i < cp && n + i < samples; i++) begin
           tx_i[n + i] = body_i[DELAY_LINE_LEN - cp + i];
           tx_q[n + i] = body_q[DELAY_LINE_LEN - cp + i];
