@@ -12,7 +12,6 @@ module bp_slot_control
 
   output logic [1:0] cycle_phase,
   output logic [1:0] phase_next,
-  output logic       started,
 
   output logic [9:0]  slot_w,
   output logic [9:0]  slot_w_next,
@@ -41,11 +40,14 @@ module bp_slot_control
   localparam logic [10:0] FILL_MAX = 11'h7ff;
   localparam logic [2:0]  RELOAD_DONE = 3'(TAPS);
 
+  logic started;
+
   // phase counter, zero in the in_slot cycle
   // its next value also loads the local copies in the other units
   // The counter waits at zero for the first in_slot after reset. Counting
   // from the reset release instead would let units that schedule by phase
   // enter slot 0 part-way, as the delay line's write address load does.
+  // No lane phase is 0 while it waits, so the lanes load nothing before slot 0.
   assign phase_next = in_slot ? 2'd1 : started ? cycle_phase + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

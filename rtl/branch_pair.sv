@@ -62,7 +62,6 @@ module branch_pair
   // slot timing
   logic [1:0]  cycle_phase;
   logic [1:0]  phase_next;
-  logic        started;
   logic [9:0]  slot_w;
   logic [9:0]  slot_w_next;
   logic [10:0] slot_pos;
@@ -92,7 +91,6 @@ module branch_pair
     .ref_delay        (ref_delay),
     .cycle_phase      (cycle_phase),
     .phase_next       (phase_next),
-    .started          (started),
     .slot_w           (slot_w),
     .slot_w_next      (slot_w_next),
     .slot_pos         (slot_pos),
@@ -250,7 +248,7 @@ module branch_pair
     logic       lane_load;
 
     assign lane_phase = cycle_phase - 2'(1 + 2 * b);
-    assign lane_load = started && (lane_phase == 2'd0);
+    assign lane_load = (lane_phase == 2'd0);
     assign output_live[b] = !s1_zero[b];
 
     bp_track u_track (
