@@ -192,7 +192,9 @@ Every branch delivers one sample every four ``core_clk`` cycles, and all eight
 After a core reset it waits for the first cycle in which any ``brN_valid`` is
 high. That cycle is phase 0 of slot 0, and the counter then runs freely through
 phases 0 to 3 and counts slots t = 0, 1, 2 and so on. It does not stop for
-BIST. Every unit of both levels works on this slot count. Below, x_b(t) is the
+BIST. Every unit of both levels works on this slot count. A partition keeps
+its own copy of the phase, which stays at phase 0 from the partition's reset
+until its first ``in_slot`` and then counts with the top's. Below, x_b(t) is the
 sample of branch b captured in slot t, and y_b(t) and z_b(t) are the branch's
 interpolator and rotator outputs for slot t.
 
