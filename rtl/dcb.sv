@@ -57,7 +57,7 @@ module dcb (
   logic               core_rst_n;
   logic               core_early_n;
   logic               axi_rst_n;
-  logic               axi_early_n;
+  logic               axi_port_rst_n;
 
   wire  [7:0][15:0]   pin_i;
   wire  [7:0][15:0]   pin_q;
@@ -174,15 +174,19 @@ module dcb (
     .rst_pin_n   (rst_n),
     .test_mode   (test_mode),
     .rst_early_n (core_early_n),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_rst_n),
+    .rst_port_n  ()
   );
 
-  dcb_reset_sync u_axi_reset_sync (
+  dcb_reset_sync #(
+    .PORT_CLEAR (1'b1)
+  ) u_axi_reset_sync (
     .clk         (axi_aclk),
     .rst_pin_n   (axi_aresetn),
     .test_mode   (test_mode),
-    .rst_early_n (axi_early_n),
-    .rst_sync_n  (axi_rst_n)
+    .rst_early_n (),
+    .rst_sync_n  (axi_rst_n),
+    .rst_port_n  (axi_port_rst_n)
   );
 
   // west input strip
@@ -639,7 +643,7 @@ module dcb (
   dcb_axi_slave u_axi_slave (
     .axi_clk       (axi_aclk),
     .axi_rst_n     (axi_rst_n),
-    .axi_early_n   (axi_early_n),
+    .port_rst_n    (axi_port_rst_n),
     .core_early_n  (core_early_n),
     .scan_en       (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -1,7 +1,7 @@
 module dcb_axi_slave (
   input  logic         axi_clk,
   input  logic         axi_rst_n,
-  input  logic         axi_early_n,
+  input  logic         port_rst_n,
   input  logic         core_early_n,
   input  logic         scan_en,
   input  logic [11:0]  s_axi_awaddr,
@@ -47,9 +47,14 @@ module dcb_axi_slave (
   logic [11:0] araddr_r;
   logic        write_ready;
   logic        read_ready;
+  logic        port_open;
   logic        accept;
   logic        take_read;
   logic        take_write;
+  logic        read_handshake;
+  logic        write_handshake;
+  logic        answer;
+  logic        answered;
   logic        read_last;
   logic        slave_error;
 
@@ -91,10 +96,10 @@ module dcb_axi_slave (
 
   assign req_addr = req_write ? awaddr_r : araddr_r;
 
-  // Both resets close the port from the first stage of their synchronizers,
-  // so the ready outputs are low by the edge at which the logic enters reset.
+  // The core reset closes the port from the second stage of its synchronizer,
+  // so the ready outputs are low by the edge at which the core enters reset.
   assign accept = state == IDLE
-               && axi_early_n
+               && port_open
                && core_early_n
                && core_up
                && !core_busy
@@ -106,11 +111,17 @@ module dcb_axi_slave (
   assign take_read = arvalid_r && !(awvalid_r && wvalid_r && read_last);
   assign take_write = awvalid_r && wvalid_r && !take_read;
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  // port registers
+  // port_open is low at the first edge after the port clear, so a transaction
+  // that the clear cut short is dropped and a read goes first again, also
+  // where the pin pulse was too short to reach the rest of the slave.
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_open <= 1'b0;
       read_ready <= 1'b0;
       write_ready <= 1'b0;
     end else begin
+      port_open <= 1'b1;
       read_ready <= accept && take_read;
       write_ready <= accept && take_write;
     end
@@ -120,8 +131,14 @@ module dcb_axi_slave (
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
 
+  // a request is taken only with its valids and ready high at one edge
+  assign read_handshake = read_ready && s_axi_arvalid;
+  assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid;
+
   // request to the core domain and the response
   assign slave_error = !core_up;
+  assign answer = state == WAIT && port_open && (slave_error || (ack_toggle == req_toggle && !core_busy));
+  assign answered = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -129,42 +146,54 @@ module dcb_axi_slave (
       req_toggle <= 1'b0;
       req_write <= 1'b0;
       read_last <= 1'b0;
-      s_axi_bvalid <= 1'b0;
       s_axi_bresp <= 2'b00;
-      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= 2'b00;
       s_axi_rdata <= '0;
     end else begin
+      if (!port_open) begin
+        read_last <= 1'b0;
+      end
       case (state)
         IDLE: begin
-          if (read_ready || write_ready) begin
+          if (read_handshake || write_handshake) begin
             req_toggle <= !req_toggle;
-            req_write <= write_ready;
-            read_last <= read_ready;
+            req_write <= write_handshake;
+            read_last <= read_handshake;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (slave_error || (ack_toggle == req_toggle && !core_busy)) begin
+          if (!port_open) begin
+            state <= IDLE;
+          end else if (answer) begin
             state <= RESPOND;
             if (req_write) begin
-              s_axi_bvalid <= 1'b1;
               s_axi_bresp <= slave_error ? 2'b10 : 2'b00;
             end else begin
-              s_axi_rvalid <= 1'b1;
               s_axi_rresp <= slave_error ? 2'b10 : 2'b00;
               s_axi_rdata <= slave_error ? 32'd0 : core_rdata;
             end
           end
         end
         default: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+          if (!port_open || answered) begin
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else if (answer) begin
+      s_axi_bvalid <= req_write;
+      s_axi_rvalid <= !req_write;
+    end else if (answered) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
     end
   end
 

@@ -1,9 +1,12 @@
-module dcb_reset_sync (
+module dcb_reset_sync #(
+  parameter bit PORT_CLEAR = 1'b0
+) (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
   output logic rst_early_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_port_n
 );
 
   logic stage1_n;
@@ -24,5 +27,28 @@ module dcb_reset_sync (
   // first may still be settling.
   assign rst_early_n = test_mode ? rst_pin_n : stage2_n;
   assign rst_sync_n = test_mode ? rst_pin_n : stage4_n;
+
+  // port clear
+  // The registers seen at the port must be low at every edge while the pin is
+  // low, so this pair is cleared by the pin itself. The port is released only
+  // after the four-stage chain has released the logic behind it.
+  if (PORT_CLEAR) begin : g_port
+    logic port_stage1_n;
+    logic port_stage2_n;
+
+    always_ff @(posedge clk or negedge rst_pin_n) begin
+      if (!rst_pin_n) begin
+        port_stage1_n <= 1'b0;
+        port_stage2_n <= 1'b0;
+      end else begin
+        port_stage1_n <= 1'b1;
+        port_stage2_n <= port_stage1_n;
+      end
+    end
+
+    assign rst_port_n = test_mode ? rst_pin_n : port_stage2_n && stage4_n;
+  end else begin : g_no_port
+    assign rst_port_n = rst_sync_n;
+  end
 
 endmodule

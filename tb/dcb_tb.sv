@@ -485,6 +485,23 @@ module dcb_tb;
       write_beats++;
     end
 
+  // the port at every axi_aclk edge while axi_aresetn is low and, out of test mode, up to the fourth edge
+  // after it rises
+  int axi_release_edges = 100;
+
+  always @(posedge axi_aclk) begin
+    if (!axi_aresetn)
+      axi_release_edges = 0;
+    else if (axi_release_edges < 100)
+      axi_release_edges++;
+    if (monitoring && (axi_release_edges == 0 || (!test_mode && axi_release_edges <= 4)) &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("awready %0d, wready %0d, arready %0d, bvalid %0d, rvalid %0d at an axi_aclk edge %s",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                     axi_release_edges == 0 ? "in AXI reset" :
+                     $sformatf("%0d after axi_aresetn rose", axi_release_edges)));
+  end
+
   // the AW and W handshake alone, which has taken place when this returns
   task automatic axi_write_accept(input logic [11:0] address, input logic [31:0] data, output int waited);
     bit done;
@@ -582,6 +599,135 @@ module dcb_tb;
         s_axi_wvalid = 1'b0;
       end
     end
+  endtask
+
+  // axi_aresetn low from the middle of an axi_aclk cycle across the given number of
+  // edges, or for part of the cycle with none; the master drops its valids with it
+  task automatic axi_reset_pulse(int edges);
+    axi_aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    #1;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail("AXI ready or response valid still high after axi_aresetn fell");
+    if (edges == 0)
+      #2;
+    repeat (edges)
+      axi_tick();
+    axi_aresetn = 1'b1;
+  endtask
+
+  // the first access after the reset is served, and nothing else is answered
+  task automatic first_access(input logic [11:0] address, input logic [31:0] expected, input int writes,
+                              input int reads, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != 2'b00 || data != expected)
+      fail($sformatf("%s: first read of 0x%03x gives 0x%08x, response %0d, expected 0x%08x", what, address, data,
+                     response, expected));
+    repeat (8)
+      axi_tick();
+    if (write_beats != writes || read_beats != reads + 1)
+      fail($sformatf("%s: %0d write and %0d read responses where the first read alone is answered", what,
+                     write_beats - writes, read_beats - reads));
+  endtask
+
+  // a write shown with the ready low at the given number of edges, withdrawn as axi_aresetn falls
+  task automatic withdrawn_write(input int shown, input int edges);
+    int writes;
+    int reads;
+    bit taken;
+    string what;
+    what = $sformatf("write withdrawn after %0d edges, reset across %0d", shown, edges);
+    writes = write_beats;
+    reads = read_beats;
+    taken = 1'b0;
+    axi_tick();
+    s_axi_awaddr = pair_address(3, 0);
+    s_axi_wdata = 32'h16;
+    s_axi_wstrb = 4'h3;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    repeat (shown) begin
+      #1;
+      if (s_axi_awready && s_axi_wready)
+        taken = 1'b1;
+      axi_tick();
+    end
+    axi_reset_pulse(edges);
+    if (taken)
+      fail($sformatf("%s: accepted before the withdrawal, so the case was not reached", what));
+    first_access(pair_address(3, 0), 32'h22, writes, reads, what);
+  endtask
+
+  // a transaction accepted at edge A, with axi_aresetn falling after edge A + after
+  task automatic dropped_access(input bit write, input logic [11:0] address, input logic [31:0] data, input int after,
+                                input int edges);
+    int writes;
+    int reads;
+    int waited;
+    writes = write_beats;
+    reads = read_beats;
+    if (write)
+      axi_write_accept(address, data, waited);
+    else
+      axi_read_accept(address, waited);
+    repeat (after)
+      axi_tick();
+    axi_reset_pulse(edges);
+    first_access(address, data, writes, reads, $sformatf("%s of 0x%03x, reset from edge A + %0d across %0d edges",
+                                                         write ? "write" : "read", address, after + 1, edges));
+  endtask
+
+  // requests withdrawn in an AXI reset, and accepted ones whose response it drops
+  task automatic axi_withdraw();
+    int lengths [3] = '{0, 1, 6};
+    int k;
+    int margin;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit read_first;
+    wait_quiet();
+    set_loop(3, 2, 2);
+    for (int shown = 1; shown <= 2; shown++)
+      foreach (lengths[i])
+        withdrawn_write(shown, lengths[i]);
+
+    // the write is performed, its response is lost
+    lengths = '{0, 1, 3};
+    k = 7;
+    margin = 15;
+    for (int after = 0; after <= 1; after++)
+      foreach (lengths[i]) begin
+        wait_quiet();
+        dropped_access(1'b1, A_CTRL, 32'(k | (margin << 8)), after, lengths[i]);
+        cfg_k = k;
+        cfg_margin = margin;
+        model.write_ctrl(k, margin);
+        k--;
+        margin--;
+      end
+    for (int after = 0; after <= 1; after++)
+      foreach (lengths[i]) begin
+        dropped_access(1'b0, A_ID, 32'h44434201, after, lengths[i]);
+        dropped_access(1'b0, pair_address(3, 0), 32'h22, after, lengths[i]);
+      end
+
+    // a read served last, and a pulse that misses every edge
+    wait_quiet();
+    value = 32'(cfg_k | (cfg_margin << 8));
+    axi_tick();
+    axi_reset_pulse(0);
+    axi_race(A_CTRL, A_CTRL, 32'h105, data, read_first);
+    cfg_k = 5;
+    cfg_margin = 1;
+    model.write_ctrl(5, 1);
+    if (!read_first || data != value)
+      fail($sformatf("read and write together after an AXI reset: read first %0d, read 0x%08x, expected 1, 0x%08x",
+                     read_first, data, value));
+    set_loop(3, 1, 3);
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -1298,6 +1444,8 @@ module dcb_tb;
       fail($sformatf("%0d write responses after an AXI reset dropped the only one", write_beats - beats));
     expect_register(pair_address(3, 0), 32'hffff, 32'h52, "LOOP written before an AXI reset");
     set_loop(3, 1, 3);
+
+    axi_withdraw();
 
     // addresses without a register read zero and ignore writes
     write_register(12'h064, 32'hffffffff);
