@@ -57,6 +57,7 @@ module dcb (
   logic               core_rst_n;
   logic               core_early_n;
   logic               axi_rst_n;
+  logic               axi_early_n;
   logic               axi_port_rst_n;
 
   wire  [7:0][15:0]   pin_i;
@@ -184,7 +185,7 @@ module dcb (
     .clk         (axi_aclk),
     .rst_pin_n   (axi_aresetn),
     .test_mode   (test_mode),
-    .rst_early_n (),
+    .rst_early_n (axi_early_n),
     .rst_sync_n  (axi_rst_n),
     .rst_port_n  (axi_port_rst_n)
   );
@@ -643,6 +644,7 @@ module dcb (
   dcb_axi_slave u_axi_slave (
     .axi_clk       (axi_aclk),
     .axi_rst_n     (axi_rst_n),
+    .axi_early_n   (axi_early_n),
     .port_rst_n    (axi_port_rst_n),
     .core_early_n  (core_early_n),
     .scan_en       (scan_en),

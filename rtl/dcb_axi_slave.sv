@@ -1,6 +1,7 @@
 module dcb_axi_slave (
   input  logic         axi_clk,
   input  logic         axi_rst_n,
+  input  logic         axi_early_n,
   input  logic         port_rst_n,
   input  logic         core_early_n,
   input  logic         scan_en,
@@ -47,7 +48,10 @@ module dcb_axi_slave (
   logic [11:0] araddr_r;
   logic        write_ready;
   logic        read_ready;
-  logic        port_open;
+  logic        bvalid;
+  logic        rvalid;
+  logic        read_ready_port;
+  logic        write_ready_port;
   logic        accept;
   logic        take_read;
   logic        take_write;
@@ -96,10 +100,11 @@ module dcb_axi_slave (
 
   assign req_addr = req_write ? awaddr_r : araddr_r;
 
-  // The core reset closes the port from the second stage of its synchronizer,
-  // so the ready outputs are low by the edge at which the core enters reset.
+  // The AXI reset closes the port from the second stage of its chain and the
+  // core reset from the second stage of its own, so the ready outputs are low
+  // by the edge at which the logic enters reset.
   assign accept = state == IDLE
-               && port_open
+               && axi_early_n
                && core_early_n
                && core_up
                && !core_busy
@@ -111,25 +116,15 @@ module dcb_axi_slave (
   assign take_read = arvalid_r && !(awvalid_r && wvalid_r && read_last);
   assign take_write = awvalid_r && wvalid_r && !take_read;
 
-  // port registers
-  // port_open is low at the first edge after the port clear, so a transaction
-  // that the clear cut short is dropped and a read goes first again, also
-  // where the pin pulse was too short to reach the rest of the slave.
-  always_ff @(posedge axi_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      port_open <= 1'b0;
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       read_ready <= 1'b0;
       write_ready <= 1'b0;
     end else begin
-      port_open <= 1'b1;
       read_ready <= accept && take_read;
       write_ready <= accept && take_write;
     end
   end
-
-  assign s_axi_arready = read_ready;
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
 
   // a request is taken only with its valids and ready high at one edge
   assign read_handshake = read_ready && s_axi_arvalid;
@@ -137,8 +132,8 @@ module dcb_axi_slave (
 
   // request to the core domain and the response
   assign slave_error = !core_up;
-  assign answer = state == WAIT && port_open && (slave_error || (ack_toggle == req_toggle && !core_busy));
-  assign answered = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
+  assign answer = state == WAIT && (slave_error || (ack_toggle == req_toggle && !core_busy));
+  assign answered = (bvalid && s_axi_bready) || (rvalid && s_axi_rready);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -146,13 +141,12 @@ module dcb_axi_slave (
       req_toggle <= 1'b0;
       req_write <= 1'b0;
       read_last <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       s_axi_bresp <= 2'b00;
       s_axi_rresp <= 2'b00;
       s_axi_rdata <= '0;
     end else begin
-      if (!port_open) begin
-        read_last <= 1'b0;
-      end
       case (state)
         IDLE: begin
           if (read_handshake || write_handshake) begin
@@ -163,20 +157,22 @@ module dcb_axi_slave (
           end
         end
         WAIT: begin
-          if (!port_open) begin
-            state <= IDLE;
-          end else if (answer) begin
+          if (answer) begin
             state <= RESPOND;
             if (req_write) begin
+              bvalid <= 1'b1;
               s_axi_bresp <= slave_error ? 2'b10 : 2'b00;
             end else begin
+              rvalid <= 1'b1;
               s_axi_rresp <= slave_error ? 2'b10 : 2'b00;
               s_axi_rdata <= slave_error ? 32'd0 : core_rdata;
             end
           end
         end
         default: begin
-          if (!port_open || answered) begin
+          if (answered) begin
+            bvalid <= 1'b0;
+            rvalid <= 1'b0;
             state <= IDLE;
           end
         end
@@ -184,17 +180,26 @@ module dcb_axi_slave (
     end
   end
 
+  // port copies
+  // The ready and valid outputs are copies that the pin clears at once and
+  // that drive only the port. The state above follows the originals, which
+  // the synchronized reset clears, so the pin reaches no other logic.
   always_ff @(posedge axi_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
+      read_ready_port <= 1'b0;
+      write_ready_port <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
-    end else if (answer) begin
-      s_axi_bvalid <= req_write;
-      s_axi_rvalid <= !req_write;
-    end else if (answered) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+    end else begin
+      read_ready_port <= accept && take_read;
+      write_ready_port <= accept && take_write;
+      s_axi_bvalid <= answer ? req_write : answered ? 1'b0 : bvalid;
+      s_axi_rvalid <= answer ? !req_write : answered ? 1'b0 : rvalid;
     end
   end
+
+  assign s_axi_arready = read_ready_port;
+  assign s_axi_awready = write_ready_port;
+  assign s_axi_wready = write_ready_port;
 
 endmodule

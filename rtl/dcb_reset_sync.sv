@@ -14,9 +14,11 @@ module dcb_reset_sync #(
   logic stage3_n;
   logic stage4_n;
 
+  logic chain_in_n;
+
   // assertion is synchronized too, so crossing registers clear at one edge
   always_ff @(posedge clk) begin
-    stage1_n <= rst_pin_n;
+    stage1_n <= chain_in_n;
     stage2_n <= stage1_n;
     stage3_n <= stage2_n;
     stage4_n <= stage3_n;
@@ -30,8 +32,9 @@ module dcb_reset_sync #(
 
   // port clear
   // The registers seen at the port must be low at every edge while the pin is
-  // low, so this pair is cleared by the pin itself. The port is released only
-  // after the four-stage chain has released the logic behind it.
+  // low, so this pair is cleared by the pin itself. The four-stage chain
+  // samples the pair instead of the pin, so a pulse that clears the port
+  // always resets the logic behind it.
   if (PORT_CLEAR) begin : g_port
     logic port_stage1_n;
     logic port_stage2_n;
@@ -46,8 +49,13 @@ module dcb_reset_sync #(
       end
     end
 
-    assign rst_port_n = test_mode ? rst_pin_n : port_stage2_n && stage4_n;
+    // The port stays cleared until every stage has passed the reset on, so
+    // that a short pulse leaves no gap before the logic's own reset.
+    assign chain_in_n = port_stage2_n;
+    assign rst_port_n = test_mode ? rst_pin_n
+                      : port_stage2_n && stage1_n && stage2_n && stage3_n && stage4_n;
   end else begin : g_no_port
+    assign chain_in_n = rst_pin_n;
     assign rst_port_n = rst_sync_n;
   end
 

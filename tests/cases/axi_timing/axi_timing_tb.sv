@@ -129,12 +129,32 @@ module axi_timing_tb;
     failures++;
   endfunction
 
-  // Outputs are read right after the edge, before its nonblocking updates,
-  // so they hold the values that the edge itself sampled.
+  // The outputs are sampled half a cycle before each edge, so that the
+  // checks see the values that the edge itself samples, and the inputs change
+  // 1 ns after an edge. Driven at the edge itself, a change could reach the
+  // slave's registers at that edge in Verilator.
+  logic        awready_seen;
+  logic        wready_seen;
+  logic        arready_seen;
+  logic        bvalid_seen;
+  logic        rvalid_seen;
+  logic [1:0]  bresp_seen;
+  logic [1:0]  rresp_seen;
+  logic [31:0] rdata_seen;
+
   task automatic next_edge();
+    @(negedge axi_aclk);
+    awready_seen = s_axi_awready;
+    wready_seen = s_axi_wready;
+    arready_seen = s_axi_arready;
+    bvalid_seen = s_axi_bvalid;
+    rvalid_seen = s_axi_rvalid;
+    bresp_seen = s_axi_bresp;
+    rresp_seen = s_axi_rresp;
+    rdata_seen = s_axi_rdata;
     @(posedge axi_aclk);
     edge_count++;
-    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+    if ($isunknown({awready_seen, wready_seen, arready_seen, bvalid_seen, rvalid_seen}))
       fail("unknown ready or valid");
   endtask
 
@@ -153,44 +173,44 @@ module axi_timing_tb;
     int waited;
 
     // address and data together
-    s_axi_awaddr <= address;
-    s_axi_wdata <= data;
-    s_axi_wstrb <= strobe;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wvalid <= 1'b1;
+    s_axi_awaddr <= #1 address;
+    s_axi_wdata <= #1 data;
+    s_axi_wstrb <= #1 strobe;
+    s_axi_awvalid <= #1 1'b1;
+    s_axi_wvalid <= #1 1'b1;
     waited = 0;
     do begin
       next_edge();
       waited++;
-      if (s_axi_bvalid)
+      if (bvalid_seen)
         fail($sformatf("write 0x%03h: bvalid before acceptance", address));
-      if (s_axi_awready != s_axi_wready)
+      if (awready_seen != wready_seen)
         fail($sformatf("write 0x%03h: awready and wready apart", address));
-    end while (!(s_axi_awready && s_axi_wready) && waited < timeout);
-    if (!(s_axi_awready && s_axi_wready)) begin
+    end while (!(awready_seen && wready_seen) && waited < timeout);
+    if (!(awready_seen && wready_seen)) begin
       fail($sformatf("write 0x%03h: timeout on acceptance", address));
       $fatal(1, "AXI TIMING FAIL");
     end
     accepted = edge_count;
-    s_axi_awvalid <= 1'b0;
-    s_axi_wvalid <= 1'b0;
+    s_axi_awvalid <= #1 1'b0;
+    s_axi_wvalid <= #1 1'b0;
 
     // response
     waited = 0;
     do begin
       next_edge();
       waited++;
-    end while (!s_axi_bvalid && waited < timeout);
-    if (!s_axi_bvalid) begin
+    end while (!bvalid_seen && waited < timeout);
+    if (!bvalid_seen) begin
       fail($sformatf("write 0x%03h: timeout on response", address));
       $fatal(1, "AXI TIMING FAIL");
     end
     // the valid rose at the edge before the first one that samples it high
     record(kind, edge_count - accepted - 1);
-    if ($isunknown(s_axi_bresp))
+    if ($isunknown(bresp_seen))
       fail($sformatf("write 0x%03h: unknown bresp", address));
-    else if (s_axi_bresp != 2'b00)
-      fail($sformatf("write 0x%03h: bresp %b", address, s_axi_bresp));
+    else if (bresp_seen != 2'b00)
+      fail($sformatf("write 0x%03h: bresp %b", address, bresp_seen));
   endtask
 
   task automatic read_register(access_kind kind, logic [11:0] address, logic [31:0] expected_data);
@@ -198,40 +218,40 @@ module axi_timing_tb;
     int waited;
 
     // address
-    s_axi_araddr <= address;
-    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= #1 address;
+    s_axi_arvalid <= #1 1'b1;
     waited = 0;
     do begin
       next_edge();
       waited++;
-      if (s_axi_rvalid)
+      if (rvalid_seen)
         fail($sformatf("read 0x%03h: rvalid before acceptance", address));
-    end while (!s_axi_arready && waited < timeout);
-    if (!s_axi_arready) begin
+    end while (!arready_seen && waited < timeout);
+    if (!arready_seen) begin
       fail($sformatf("read 0x%03h: timeout on acceptance", address));
       $fatal(1, "AXI TIMING FAIL");
     end
     accepted = edge_count;
-    s_axi_arvalid <= 1'b0;
+    s_axi_arvalid <= #1 1'b0;
 
     // response
     waited = 0;
     do begin
       next_edge();
       waited++;
-    end while (!s_axi_rvalid && waited < timeout);
-    if (!s_axi_rvalid) begin
+    end while (!rvalid_seen && waited < timeout);
+    if (!rvalid_seen) begin
       fail($sformatf("read 0x%03h: timeout on response", address));
       $fatal(1, "AXI TIMING FAIL");
     end
     // the valid rose at the edge before the first one that samples it high
     record(kind, edge_count - accepted - 1);
-    if ($isunknown({s_axi_rresp, s_axi_rdata}))
+    if ($isunknown({rresp_seen, rdata_seen}))
       fail($sformatf("read 0x%03h: unknown rresp or rdata", address));
-    else if (s_axi_rresp != 2'b00)
-      fail($sformatf("read 0x%03h: rresp %b", address, s_axi_rresp));
-    else if (s_axi_rdata != expected_data)
-      fail($sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, s_axi_rdata, expected_data));
+    else if (rresp_seen != 2'b00)
+      fail($sformatf("read 0x%03h: rresp %b", address, rresp_seen));
+    else if (rdata_seen != expected_data)
+      fail($sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, rdata_seen, expected_data));
   endtask
 
   task automatic idle();
