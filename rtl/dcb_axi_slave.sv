@@ -2,6 +2,7 @@ module dcb_axi_slave (
   input  logic         axi_clk,
   input  logic         axi_rst_n,
   input  logic         axi_early_n,
+  input  logic         port_rst_n,
   input  logic         core_early_n,
   input  logic         scan_en,
   input  logic [11:0]  s_axi_awaddr,
@@ -47,9 +48,17 @@ module dcb_axi_slave (
   logic [11:0] araddr_r;
   logic        write_ready;
   logic        read_ready;
+  logic        bvalid;
+  logic        rvalid;
+  logic        read_ready_port;
+  logic        write_ready_port;
   logic        accept;
   logic        take_read;
   logic        take_write;
+  logic        read_handshake;
+  logic        write_handshake;
+  logic        answer;
+  logic        answered;
   logic        read_last;
   logic        slave_error;
 
@@ -91,8 +100,9 @@ module dcb_axi_slave (
 
   assign req_addr = req_write ? awaddr_r : araddr_r;
 
-  // Both resets close the port from the first stage of their synchronizers,
-  // so the ready outputs are low by the edge at which the logic enters reset.
+  // The AXI reset closes the port from the second stage of its chain and the
+  // core reset from the second stage of its own, so the ready outputs are low
+  // by the edge at which the logic enters reset.
   assign accept = state == IDLE
                && axi_early_n
                && core_early_n
@@ -116,12 +126,14 @@ module dcb_axi_slave (
     end
   end
 
-  assign s_axi_arready = read_ready;
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
+  // a request is taken only with its valids and ready high at one edge
+  assign read_handshake = read_ready && s_axi_arvalid;
+  assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid;
 
   // request to the core domain and the response
   assign slave_error = !core_up;
+  assign answer = state == WAIT && (slave_error || (ack_toggle == req_toggle && !core_busy));
+  assign answered = (bvalid && s_axi_bready) || (rvalid && s_axi_rready);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -129,43 +141,65 @@ module dcb_axi_slave (
       req_toggle <= 1'b0;
       req_write <= 1'b0;
       read_last <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       s_axi_bresp <= 2'b00;
-      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= 2'b00;
       s_axi_rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (read_ready || write_ready) begin
+          if (read_handshake || write_handshake) begin
             req_toggle <= !req_toggle;
-            req_write <= write_ready;
-            read_last <= read_ready;
+            req_write <= write_handshake;
+            read_last <= read_handshake;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (slave_error || (ack_toggle == req_toggle && !core_busy)) begin
+          if (answer) begin
             state <= RESPOND;
             if (req_write) begin
-              s_axi_bvalid <= 1'b1;
+              bvalid <= 1'b1;
               s_axi_bresp <= slave_error ? 2'b10 : 2'b00;
             end else begin
-              s_axi_rvalid <= 1'b1;
+              rvalid <= 1'b1;
               s_axi_rresp <= slave_error ? 2'b10 : 2'b00;
               s_axi_rdata <= slave_error ? 32'd0 : core_rdata;
             end
           end
         end
         default: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+          if (answered) begin
+            bvalid <= 1'b0;
+            rvalid <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // port copies
+  // The ready and valid outputs are copies that the pin clears at once and
+  // that drive only the port. The state above follows the originals, which
+  // the synchronized reset clears, so the pin reaches no other logic.
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      read_ready_port <= 1'b0;
+      write_ready_port <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      read_ready_port <= accept && take_read;
+      write_ready_port <= accept && take_write;
+      s_axi_bvalid <= answer ? req_write : answered ? 1'b0 : bvalid;
+      s_axi_rvalid <= answer ? !req_write : answered ? 1'b0 : rvalid;
+    end
+  end
+
+  assign s_axi_arready = read_ready_port;
+  assign s_axi_awready = write_ready_port;
+  assign s_axi_wready = write_ready_port;
 
 endmodule
