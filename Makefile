@@ -15,10 +15,11 @@ dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR
 CI = build/ci
 
 # the test command: sources, bench, coverage and mutants at both levels, the
+# AXI access times, the bench's first-slot resets with six taps, the
 # partition through placement, the early sign-off run of every level, and
 # the faults of the flat-timing verdict and of the Liberty comparison (no
 # layout needed)
-ci: tables function axi-timing axi-timing-fault coverage place floorplan-fault early flat-verdict-fault \
+ci: tables function axi-timing axi-timing-fault first-slot coverage place floorplan-fault early flat-verdict-fault \
 	liberty-compare-fault
 
 # the committed tables equal what their generator writes
