@@ -65,8 +65,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # reset pins
 if {$mode in {func bist view}} {
-  # The reset pins are asynchronous and reach only the first stage of their
-  # synchronizer here, which sits beside the pin. Bound the wire to it and drop hold.
+  # The reset pins are asynchronous and reach only their synchronizers, which
+  # sit beside the pins: rst_n the first stage's input, and axi_aresetn the
+  # clears of the two flops that hold the AXI port low. Bound the wires to
+  # them and drop hold.
   set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
   set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 } else {
