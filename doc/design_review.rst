@@ -136,10 +136,8 @@ V14 low      The plan lacked floorplan, pin order, power    The specification de
              grid and IR split.                                                                             IR drop in sign-off (p7)
 === ======== ============================================== =============================================== ==============================
 
-One point was left as it is. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the
-fourth ``axi_clk`` edge after ``axi_aresetn`` falls, not with the pin, because
-the AXI reset is synchronized for assertion too. The interconnect that drives
-the reset is in reset itself over that time.
+``s_axi_bvalid`` and ``s_axi_rvalid`` were first left to fall at the fourth
+``axi_clk`` edge after ``axi_aresetn`` falls. They now fall with the pin (E2).
 
 Review of the top's floorplan change
 ------------------------------------
@@ -599,9 +597,9 @@ B2  high     An AXI reset alone: with the request registers Held by the design, 
 B3  medium   A core reset pulse of one cycle may be missed  Not changed: the synchronizers and their timing none
              by the slave, whose ready outputs then never   (interface, Resets) are as before this change.
              fall.
-B4  medium   The AXI reset is synchronized on assertion, so Not changed: the interface states the fourth    none
-             bvalid and rvalid stay high for three edges    edge. Listed as an integration note of the
-             after axi_aresetn falls, where AXI asks for    port.
+B4  medium   The AXI reset is synchronized on assertion, so Changed later: the port's readies and valids    ``test=axi_reset`` (E2)
+             bvalid and rvalid stay high for three edges    fall with the pin (E2).
+             after axi_aresetn falls, where AXI asks for
              low outputs during reset.
 B5  medium   The read path from the bridge's copy through   The register file registers its read data       Locked bench on the RTL; at
              the register file's multiplexer back to        beside the multiplexer in cycle 2, and the      global routing of t43 the

@@ -25,7 +25,13 @@ puts "eco_repair: [llength $pins] pins within 10% of their limit: $pins"
 set hold_margin 0.07
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco_repair: worst hold %.3f ns against a margin of %.3f ns" $hold_before $hold_margin]
-if {[llength $pins] == 0 && $hold_before >= $hold_margin} {
+# Setup is repaired on the same extraction to a margin of 0.05 ns. The flow's
+# last setup repair works on the global route's estimate, and run p21 came
+# out of detailed routing 0.16 ns short in the interpolator's products.
+set setup_margin 0.05
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco_repair: worst setup %.3f ns against a margin of %.3f ns" $setup_before $setup_margin]
+if {[llength $pins] == 0 && $hold_before >= $hold_margin && $setup_before >= $setup_margin} {
   return
 }
 
@@ -34,7 +40,10 @@ set before [eco_snapshot]
 global_route -start_incremental
 # buffers next to the drivers
 set nets [eco_buffer_drivers $pins eco]
-if {$hold_before < $hold_margin} {
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+}
+if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 global_connect

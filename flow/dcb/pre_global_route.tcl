@@ -21,6 +21,11 @@ proc join_diodes {} {
 if {[info commands ::flow_repair_antennas] eq ""} {
   rename ::repair_antennas ::flow_repair_antennas
   proc ::repair_antennas {args} {
+    # The north strip's fence goes first, as before detailed routing: a diode
+    # beside a gate inside the strip found no legal place outside it
+    # (DPL-0036 on ANTENNA_30 beside u_axi_slave/_225_, run t47), and the
+    # incremental route after the release below then ended with overflow.
+    source $::env(DCB_FLOW)/dcb/release_north_strip.tcl
     set block [ord::get_db_block]
     set firm {}
     foreach inst [$block getInsts] {
