@@ -699,6 +699,43 @@ module dcb_tb;
                                                          write ? "write" : "read", address, after + 1, edges));
   endtask
 
+  // A response held by low readies across an AXI reset must not come back. The
+  // readies stay low well past the release, because a response left in the slave
+  // reaches the pins only once the port copies are out of reset.
+  task automatic held_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int edges);
+    int writes;
+    int reads;
+    int waited;
+    string what;
+    what = $sformatf("%s of 0x%03x held across an AXI reset of %0d edges", write ? "write" : "read", address, edges);
+    writes = write_beats;
+    reads = read_beats;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write)
+      axi_write_accept(address, data, waited);
+    else
+      axi_read_accept(address, waited);
+    while (!(write ? s_axi_bvalid : s_axi_rvalid) && waited < AXI_TIMEOUT) begin
+      axi_tick();
+      waited++;
+    end
+    if (!(write ? s_axi_bvalid : s_axi_rvalid))
+      fail($sformatf("%s: never answered", what));
+    axi_tick();
+    axi_reset_pulse(edges);
+    for (int i = 1; i <= 16; i++) begin
+      axi_tick();
+      if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_wready || s_axi_arready)
+        fail($sformatf("%s: bvalid %0d, rvalid %0d, awready %0d, arready %0d %0d axi_clk edges after axi_aresetn rose",
+                       what, s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_arready, i));
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    first_access(address, data, writes, reads, what);
+  endtask
+
   // requests withdrawn in an AXI reset, and accepted ones whose response it drops
   task automatic axi_withdraw();
     int lengths [3] = '{0, 1, 6};
@@ -732,6 +769,20 @@ module dcb_tb;
         dropped_access(1'b0, A_ID, 32'h44434201, after, lengths[i]);
         dropped_access(1'b0, pair_address(3, 0), 32'h22, after, lengths[i]);
       end
+
+    // responses held by the master across the reset and after it
+    lengths = '{0, 1, 6};
+    k = 4;
+    foreach (lengths[i]) begin
+      held_across_reset(1'b0, A_ID, 32'h44434201, lengths[i]);
+      held_across_reset(1'b0, pair_address(3, 0), 32'h22, lengths[i]);
+      wait_quiet();
+      held_across_reset(1'b1, A_CTRL, 32'(k | (k << 8)), lengths[i]);
+      cfg_k = k;
+      cfg_margin = k;
+      model.write_ctrl(k, k);
+      k--;
+    end
 
     // a read served last, and a pulse that misses every edge
     wait_quiet();
@@ -1580,6 +1631,9 @@ module dcb_tb;
     cfg_kp[3] = 5;
     model.write_loop(3, 2, 5);
     axi_aresetn = 1'b0;
+    #1;
+    if (s_axi_bvalid)
+      fail("write response held across an AXI reset still valid after axi_aresetn fell");
     for (int i = 0; i < 8; i++) begin
       axi_tick();
       if (i >= 3 && (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_wready || s_axi_arready))
