@@ -43,15 +43,21 @@ workload       sustained traffic on eight branches with different delays and    
 bist_stuck     BIST with a stuck bit in one macro's model: exactly that fail bit    R8
                set, read over AXI4-Lite; a second start is ignored; prints
                ``bist_cycles``
-core_reset     core reset alone in mid-traffic, AXI access in the first cycle       R2, V12, S6
-               after it; ready low during reset; test-mode reset bypass; a read
-               and a write cut by a core reset answered with SLVERR
-axi_reset      AXI reset alone in mid-traffic, configuration and data flow kept;    S6, V11
-               alternating read and write priority; partial byte strobes;
-               responses held by a low ``s_axi_bready`` and ``s_axi_rready``;
-               a write response held across an AXI reset is dropped from the
-               fourth ``axi_clk`` edge and the write is performed; addresses
-               without a register read zero and ignore writes
+core_reset     core reset alone in mid-traffic, AXI access in the first cycle after R2, V12, S6,
+               it; ready low during reset; test-mode reset bypass; a read and a     E8, E9
+               write cut by a core reset answered with SLVERR; core resets with the
+               first valid in each phase of a slot, with window 0's reports checked
+               (``make first-slot`` runs them with six taps)
+axi_reset      AXI reset alone in mid-traffic, configuration and data flow kept;    S6, V11, E1,
+               alternating read and write priority; partial byte strobes; responses E2, E4
+               held by a low ``s_axi_bready`` and ``s_axi_rready``; a write
+               response held across an AXI reset is dropped as ``axi_aresetn``
+               falls and the write is performed; writes withdrawn in an AXI reset;
+               transactions dropped by short AXI resets, pulses that cross no edge
+               included; responses held across an AXI reset with both readies low
+               for 16 edges after the release; the port's readies and valids at
+               every edge of an AXI reset; addresses without a register read zero
+               and ignore writes
 carrier_phase  branches at distinct carrier phases, two of them 180 degrees apart   R1, V3
 rank_swap      two equal-quality branches trading rank; tag moves by at most one    R4, S4, V8
                sample per symbol; weights change only at boundaries
@@ -69,8 +75,11 @@ bist_traffic   BIST started in mid-traffic, outputs after the restart against th
                model; no functional access at any macro during BIST; the SRAM rule
                of no access around ``A_BIST_EN`` changes, asserted in the bench's
                macro models
-late_early     branches arriving early and late; symbols line up with the           S1, V2, V13
-               reference and the output correlates with the transmitted signal
+late_early     branches arriving early and late; symbols line up with the reference S1, V2, V13,
+               and the output correlates with the transmitted signal; followed in   E5, E6
+               the same run by ``tag_jump``, which checks every tag against the
+               stimulus across a first lock, changes of D and a lock lost and
+               retaken
 ref_loss       the reference branch's valid stops; another branch takes over at     S3, V5
                the next update
 ============== ==================================================================== ===============
@@ -86,8 +95,10 @@ bench in ``tb``.
 Results
 -------
 
-The figures below come from runs on the RTL of commit c6ef99b with the bench
-of this document. The twelve runs take about 12 s of simulation together.
+The top's bench and mutant figures below come from runs on commit 2df3da2,
+whose RTL and bench are those of this document. The coverage figures and the
+partition's mutant figures come from the RTL of commit c6ef99b. The twelve
+runs take about 12 s of simulation together.
 
 =========== ========================================================= ==========================================
 check       command                                                   result
@@ -96,12 +107,12 @@ bench       ``signoff run signoff/dcb.toml --only bench``             12 of 12 r
                                                                       ``fixed_latency_cycles`` 27 on every
                                                                       branch (limit 32),
                                                                       ``output_interval_cycles`` 4,
-                                                                      ``bist_cycles`` 5,148 (limit 39,999)
+                                                                      ``bist_cycles`` 5,152 (limit 39,999)
 coverage    ``signoff run signoff/dcb.toml --only coverage``          lines 99.5% (1,702 of 1,710),
                                                                       branches 99.2% (741 of 747)
 coverage    ``signoff run signoff/branch_pair.toml --only coverage``  lines 100% (855 of 855),
                                                                       branches 100% (401 of 401)
-mutants     ``signoff run signoff/dcb.toml --only mutants``           29 of 30 over all modules (bar 26),
+mutants     ``signoff run signoff/dcb.toml --only mutants``           28 of 30 over all modules (bar 26),
                                                                       19 of 20 in control logic (bar 14)
 mutants     ``signoff run signoff/branch_pair.toml --only mutants``   26 of 30 over all modules (bar 26),
                                                                       17 of 20 in control logic (bar 14)
@@ -136,27 +147,43 @@ engine with neither a report nor a root      ``scan_en`` opens the gate. In shif
 Mutation
 ~~~~~~~~
 
-The bench catches 29 of 30 mutants of the top over all modules and 19 of 20
-in control logic, and 26 of 30 and 17 of 20 in the partition, with the RTL of
-commit c6ef99b and the bench of this document. The partition's figures equal
-those of its full sign-off run (run p7). The check set aside six mutants by
-its own rule and drew others in their place: at the top ``first`` without
-reset in a pair weight and ``busy`` without reset in the divider, in the
-partition the correlator's ``phase``, lane 1's ``d_step`` and ``mem_wen``
-without reset, and a clock gate's test pin stuck at 1. The check lists each
+The bench catches 28 of 30 mutants of the top over all modules and 19 of 20
+in control logic with the RTL and bench of commit 2df3da2. The run took 387 s
+on four cores. It proved three more of the top's mutants equivalent
+(``product`` of an interpolator, ``held_cos`` of a rotator and ``update`` of a
+correlator without reset). In the partition the bench caught 26 of 30 and 17
+of 20 with the RTL of commit c6ef99b, figures that equal those of its full
+sign-off run (run p7). The check set aside six mutants by its own rule and
+drew others in their place: at the top ``first`` without reset in a pair
+weight and ``busy`` without reset in the divider, in the partition the
+correlator's ``phase``, lane 1's ``d_step`` and ``mem_wen`` without reset,
+and a clock gate's test pin stuck at 1. The check lists each
 mutant's change and verdict in ``mutants/mutants.csv`` of its output folder,
 ``mutants/mutated.v`` holds every mutant behind a select, and
 ``mutants/runs/N.log.cmd`` repeats the last run of mutant N.
 
-One survivor, drawn at the top in place of a mutant set aside, was answered
-with a test. ``stage2_n`` stuck at 1 in the AXI reset synchronizer keeps an
-AXI reset from ever reaching the slave outside test mode. The ``axi_reset``
-run already reset the port, but with no response pending, so nothing showed
-it. The run now holds a write
-response with ``s_axi_bready`` low across an AXI reset. The response must be
-gone from the fourth ``axi_clk`` edge, none may follow the release and the
-write must have been performed. The mutant fails the run with ``AXI handshake
-signals high 4 axi_clk edges into an AXI reset with a response held``.
+Two survivors at the top were answered with tests.
+``stage2_n`` stuck at 1 in the AXI reset synchronizer keeps an AXI reset from
+ever reaching the slave's state outside test mode. It first survived because
+the ``axi_reset`` run reset the port with no response pending. The run then
+held a write response with ``s_axi_bready`` low across an AXI reset. The
+port's readies and valids are now cleared by the pin itself, so that response
+no longer shows the mutant. With the mutant put into a copy of the RTL, the
+run fails in its withdrawn writes with ``write withdrawn after 1 edges, reset
+across 0: 0 write and 2 read responses where the first read alone is
+answered`` (146 errors).
+
+The slave's ``rvalid`` without reset survived because ``s_axi_rready`` was
+high after every AXI reset, and with the ready high the slave drops a stale
+response without showing it. The run now holds a read or a write response with
+both readies low across AXI resets of no, one and six edges and keeps them
+low for 16 edges after the release. No valid or ready may rise, the write
+must have been performed and the first access after the reset must be the
+only one answered. The mutant fails with ``read of 0x000 held across an AXI
+reset of 0 edges: bvalid 0, rvalid 1, awready 0, arready 0 7 axi_clk edges
+after axi_aresetn rose`` (66 errors). ``bvalid`` without reset, tried in a
+copy of the RTL, passed the previous bench and fails the same check with
+``bvalid 1`` (33 errors).
 
 The survivors below were traced against every input that the top can give,
 including a core reset in mid-traffic, an access in the first cycle after a
@@ -175,6 +202,16 @@ for ``q_best`` in the update    start. It is read only in the second step, by th
                                 the pending window that it copies cannot change between the two cycles,
                                 because no load starts while the countdown is at 4 or 5 or a decision is
                                 busy.
+top: ``result_valid`` stuck at  The flag then follows the angle unit's current job. It is high from the
+1 in lane 1's ``theta_done`` of start of lane 1's phase-offset job until the next job starts, and
+partition 2                     ``theta_new`` is taken in every such cycle, last from the finished job
+                                and with the same kp. ``theta_pending`` then stays set across the
+                                apply. theta changes only at a restart and at slot B + 16, and lane 1's
+                                job of boundary B always ends before B + 16, so every apply loads the
+                                value that the correct flag gives. In a copy of the bench with a probe
+                                and the change in all four partitions, every lane's theta changed in
+                                the same cycles and to the same values as on the unmutated RTL in all
+                                runs, BIST holds included.
 partition: ``started`` stuck    Lane 1 loads before slot 0 from the slot control's reset values. Only
 at 1 in lane 1's load           ``s1_next_delay``, ``delay_next`` and ``s1_delay`` differ (64 for 0), and
                                 they reach only the delay line's address and bank while every macro
