@@ -733,3 +733,13 @@ D37 medium   Every ECO routing opened 18 to 22 clock trunk  The wires of non-def
              trunk's own jogs and stubs, and cuts the nets
              when it repairs them.
 === ======== ============================================== =============================================== ==============================
+
+Findings on the AXI reset, the symbol tag and the first slot
+-------------------------------------------------------------
+
+These came from defects found in the RTL, the constraints and the view
+writer (E1, E2, E5, E8, E10 to E12), from a review of the changed reset and
+tag rules against the requirements and the specification alone (E3, E4, E6,
+E7), and from the work on them.
+
+<<E_TABLE>>

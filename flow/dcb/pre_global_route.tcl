@@ -33,6 +33,9 @@ if {[info commands ::flow_repair_antennas] eq ""} {
         dict set firm [$inst getName] 1
       }
     }
+    # Diodes only: the repair's jumpers (353 on 231 nets in run t47) left
+    # the incremental route after it with overflow, which ends the stage.
+    lappend args -diode_only
     if {![catch {::flow_repair_antennas {*}$args} result]} {
       join_diodes
       return $result
@@ -56,7 +59,7 @@ if {[info commands ::flow_repair_antennas] eq ""} {
     if {$index >= 0} {
       set iterations [lindex $args [expr {$index + 1}]]
     }
-    set result [::flow_repair_antennas -iterations [expr {max(1, $iterations - 1)}]]
+    set result [::flow_repair_antennas -diode_only -iterations [expr {max(1, $iterations - 1)}]]
     join_diodes
     return $result
   }
