@@ -87,13 +87,17 @@ Resets
 ``rst_n`` resets the core domain and ``axi_aresetn`` the AXI protocol logic.
 Both are active low and may be asserted and released at any time, with no
 timing relation to the clocks. The constraints bound only the wire from each
-pin to the first stage of its synchronizer (2.0 ns) and time no hold on it.
-Each pin is synchronized by four flops in its own clock domain, for assertion
-as well as release, so a reset takes effect at the fourth rising edge of its
-clock after the pin changes. Both clocks must therefore run while a reset is
-asserted. The AXI ready outputs (``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``) are low while either reset is asserted, so no transfer is
-accepted while the logic behind the port is in reset.
+pin to its synchronizer (2.0 ns) and time no hold on it. Each pin is
+synchronized by four flops in its own clock domain, for assertion as well as
+release, so a reset takes effect at the fourth rising edge of its clock after
+the pin changes. ``axi_aresetn`` passes two more flops first, which it clears
+directly, so the AXI reset is released at the sixth edge after the pin rises.
+Both clocks must therefore run while a reset is asserted. The AXI ready
+outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are low
+while either reset is asserted, so no transfer is accepted while the logic
+behind the port is in reset. The ready outputs and ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall as soon as ``axi_aresetn`` falls and are low at every
+``axi_clk`` edge while it is low.
 
 A core reset alone clears the datapath, the slot counter, every configuration
 and status register, the BIST controller and the partitions, and holds the

@@ -183,17 +183,18 @@ else is installed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: tables, `signoff run --only lock,design,bench,mutants` and `--only coverage` at both levels, the AXI access times of the interface description on the RTL and their fault, the partition through placement with its checks, the floorplan check's fault, `signoff run --early` at both levels, and the faults of the flat-timing verdict and of the Liberty comparison |
+| `make ci` | the test command: tables, `signoff run --only lock,design,bench,mutants` and `--only coverage` at both levels, the AXI access times of the interface description on the RTL and their fault, the bench's first-slot resets with six interpolator taps, the partition through placement with its checks, the floorplan check's fault, `signoff run --early` at both levels, and the faults of the flat-timing verdict and of the Liberty comparison |
 | `make all` | the same as `make signoff` |
-| `make handoff` | GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, the SDC of each mode and a manifest of each level in `build/handoff`, from the final databases without running the flow; a level's views are written again only when the content of their inputs changes |
+| `make handoff` | GDS, LEF, two Liberty sets per corner (functional, and merged with `test_mode` and `scan_en` free, which the top's flow and sign-off read from the partition), each timed on its corner's extraction formed as sign-off forms it, one corner a session; netlist, SPEF, the SDC of each mode and a manifest of each level in `build/handoff`, from the final databases without running the flow; a level's views are written again only when the content of their inputs changes |
 | `make signoff` | both levels to GDS, their views, `signoff run` on the partition and then the top, and the netlist simulations and reports; it fails if any of them fails |
 | `make pin-order` | the pin order tables of both levels from their final DEFs, compared with the committed ones |
 | `make netlist-sim` | scan shift through all 16 chains, the four-state reset simulation and memory BIST on the final netlists, each with its bad-input run |
-| `make reports` | flat timing across both levels (fails on any setup or hold miss, failing endpoint or missing session), the SRAM path report, utilization, channels and hold cells per macro band; `make -f mk/reports.mk flat-timing-kit` times flat with the kit's own standard-cell views instead |
+| `make reports` | flat timing across both levels (fails on any setup or hold miss, failing endpoint or missing session), the SRAM path report, utilization, channels and hold cells per macro band, the `scan_en` network of both levels in the shift mode at the slow and fast corners (latest arrival at the scan enables, the clock gates' test enables and the partitions' `scan_en` pins, worst setup and hold from the pin; fails on a missing pin, path or check, or a negative slack); `make -f mk/reports.mk flat-timing-kit` times flat with the kit's own standard-cell views instead |
 | `make liberty-compare` | cell timing and pin capacitance of the flow's standard-cell views against the kit's, per corner, in `build/reports/liberty` (`scripts/compare_liberty.py`) |
 | `make place` | the partition through placement, with the checks on constraints, macros, supplies and the floorplan |
 | `make images`, `make images-routed` | the layout pictures in `doc/images` |
-| `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the routed partition; `LAYER_RC_RUN` names the run in its header |
+| `make first-slot` | the top bench's core resets with the first branch valid in each phase of a slot, built with `TAPS` = 6 (`tests/cases/first_slot/run.sh`) |
+| `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the top's own routed database; `LAYER_RC_RUN` names the run in its header |
 
 `.ci/run` (`make ci`) took about 20 minutes on a clean clone of commit
 49d6c86 with an empty HOME, on a machine busy with three layout runs, and
