@@ -32,6 +32,8 @@
 #   6. registers that still end a setup miss get a delay cell on their clock
 #      pin, where their hold and the paths they launch allow, kept only if
 #      the routed worst slack rises.
+#   Between 3 and 4, register clock pins over a slew limit get a buffer
+#   beside them (3b).
 # The fill cells make way for the new cells and come back afterwards. The
 # stage fails on routing markers, antennas, unrouted or open nets, and on any
 # pin that stays over its limit; timing is reported and judged by sign-off.
@@ -96,6 +98,41 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   puts "eco_final: pass $pass, [llength $nets] buffers inserted"
   eco_reroute_changes $before eco_final "pass $pass" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after pass $pass"
+  report_electrical
+}
+
+# 3b. a clock buffer beside each register clock pin whose slew is over
+# DCB_CLOCK_PIN_SLEW ns (0.18) at the slow corner, about 0.14 ns at the
+# typical one, where sign-off allows 0.150 ns. The tree's clustering left
+# g_weight[2].u_pair_weight/held_i[20] 590 um from its leaf buffer, with the
+# rest of the leaf's registers in g_weight[1] (0.191 ns at the typical corner,
+# run t47). Hold is repaired after it, since those registers' clocks come
+# later.
+set clock_slew_limit [expr {[info exists ::env(DCB_CLOCK_PIN_SLEW)] ? $::env(DCB_CLOCK_PIN_SLEW) : 0.18}]
+set slow_clock_pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "eco_final: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns of slew:\
+  [lmap pin $slow_clock_pins { format "%s %.3f" [get_full_name $pin] [get_property $pin slew_max] }]"
+if {[llength $slow_clock_pins]} {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin $slow_clock_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr count
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_clock_pin_$count -net_name eco_clock_pin_net_$count
+  }
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_connect
+  eco_reroute_changes $before eco_final "clock pin buffers" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
+  puts "eco_final: after clock pin buffers"
   report_electrical
 }
 
