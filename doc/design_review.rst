@@ -742,4 +742,84 @@ writer (E1, E2, E5, E8, E10 to E12), from a review of the changed reset and
 tag rules against the requirements and the specification alone (E3, E4, E6,
 E7), and from the work on them.
 
-<<E_TABLE>>
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+E1  high     A write withdrawn by the master as axi_aresetn A request is taken only at an edge at which the ``test=axi_reset``: writes
+             fell was taken on the registered ready alone   slave's ready and the master's valids are high  withdrawn after one and two
+             and performed: LOOP of branch 3 read 0x16      together.                                       edges, resets across no, one
+             instead of 0x22, and a B response followed for                                                 and six edges; the previous
+             a transfer that never took place.                                                              RTL fails it with 60 errors
+E2  high     The readies and the B and R valids took the    The port's readies and valids are copies        ``test=axi_reset``: the five
+             AXI reset from the fourth synchronizer stage:  cleared at once by the pin through a two-flop   outputs at every axi_clk edge
+             a response was shown at edges with axi_aresetn synchronizer of their own, held until the       of an AXI reset; writes and
+             low and after a short reset, for a transaction four-flop synchronizer has released.            reads accepted at A with the
+             that the reset had dropped.                                                                    reset from A + 1 and A + 2
+E3  high     Review of the change: with the asynchronously  The copies drive only the pins; the state, the  Sign-off of t47: crossings 9
+             cleared ready deciding the handshake, a pin    handshake and the crossing registers follow     of 9 items pass, so the raw
+             that falls just before an accepting edge could originals under the synchronized reset.         axi_aresetn reaches only
+             flip req_toggle while the request registers                                                    synchronizer chains
+             disagree, and the core would perform a mixed
+             write.
+E4  medium   Review of the change: a pulse that no axi_clk  The four-flop synchronizer samples the two-flop ``test=axi_reset``: each case
+             edge samples cleared the port but never reset  one instead of the pin, and the port clear      with a pulse across no edge;
+             the AXI logic, which then waited on a response holds until all four stages have passed the     an intermediate version with a
+             that the clear had removed, or showed it       reset on. The AXI reset is released at the      two-edge gap failed it with a
+             again.                                         sixth edge.                                     second read response
+E5  high     The tag marked B + 128 for every boundary, but The tag marks the slot 1,024 before each        ``test=late_early,tag_jump``:
+             a first lock (P moves by up to 576) and a new  boundary, placed by the D and P in effect, and  every tag against the stimulus
+             D take effect at the boundary that the old     no boundary period shorter than 1,024 slots is  across a first lock, D 636 to
+             values placed: in one case the tag fell on     tagged (Symbol tag and reference stream).       49 and back, a lock lost and
+             symbol position 627, in another on 715.                                                        retaken, a period of 1,024; 14
+                                                                                                            errors on the previous RTL and
+                                                                                                            model
+E6  low      Review of the change: the stated spacing was   Spacing is stated for successive tags while     ``test=tag_jump`` checks every
+             wrong across a change of D (2,176, not 2,175)  locked: 1,151 to 1,153 with D unchanged, never  locked gap against these
+             and across a lock lost and retaken, and a      under 1,024, at most 2,176 across one change of bounds
+             change of reference cannot shorten a period    D.
+             while locked.
+E7  low      Review of the change: a tagged window that     Stated in the specification; the tag stays on   none
+             begins within 64 slots of a first lock or a    the body start.
+             change of D holds that boundary's transients
+             (reloaded taps' zero outputs, steps of d).
+E8  medium   With TAPS = 6, a first valid two cycles into   The partition's phase counter waits at phase 0  ``make first-slot`` (TAPS = 6,
+             the partition's free-running phase count made  for its first in_slot.                          first valid in each phase; 10
+             branch 0 write x(0) at word 2, so window 0's                                                   errors on the previous RTL);
+             QUALH, QUALL, PEAK and ANGLE of local branch 0                                                 the same resets at TAPS = 4 in
+             were wrong in every partition.                                                                 ``test=core_reset``
+E9  low      The bench's core resets always released in one core_reset takes a release offset;              ``test=core_reset``
+             phase of the slot grid, and QUALH and QUALL of check_reports compares them with the model's
+             reports that are not valid were never          window q.
+             compared.
+E10 high     No sign-off mode timed scan_en: func, capture  The shift mode leaves scan_en free and times it ``make scan-enable`` on p22
+             and bist held it at 0 and shift at 1, so the   at the 40 ns shift period.                      and t47 (test description,
+             scan enables of every scan flop and clock gate                                                 Test modes); its fault
+             went untimed, while patterns switch scan_en                                                    (scan_en held) fails it;
+             between the last shift and the capture.                                                        sign-off's shift mode times
+                                                                                                            the network in p22 and t47
+                                                                                                            (slack passes)
+E11 medium   The timing views were timed on the flow's      Each corner's view is timed on that corner's    ``make handoff`` on p22 and
+             nominal extraction at every corner, while      extraction, formed as sign-off forms it, one    t47: 14 views a level,
+             sign-off scales capacitance by 1.12 and 0.88,  corner a session.                               capacitance scaled 1.12 and
+             so the slow view was short and the fast view                                                   0.88
+             optimistic for hold.
+E12 medium   The views listed as functional were written    Functional views (func.sdc first) for the       ``make handoff`` on p22 and
+             with test_mode and scan_en free, so the top's  hand-off; merged views, test pins free, under   t47; the top's sign-off of t47
+             reset pins carried the test-mode bypass arcs.  the old names for the top's own flow and        read the merged views; ``make
+                                                            sign-off.                                       scan-enable`` fails on a
+                                                                                                            partition view without scan_en
+                                                                                                            checks
+E13 low      The AXI timing test drove its inputs at the    The test samples outputs half a cycle before    ``make axi-timing``: access
+             clock edge, and Verilator let a dropped valid  each edge and drives inputs 1 ns after it.      times 2, 2, 2, 3, 4, 2 as
+             reach the slave at that edge; the old take on                                                  before
+             ready alone hid it.
+E14 low      With q the sum of the magnitudes of Sr and Si, Not changed.                                    none
+             P can settle a few samples after the true
+             symbol end (peaks up to 657 for symbols ending
+             at 653 in the bench's plain stimulus), so the
+             FFT window can start a few samples late.
+E15 low      The flow's and the ECO procedures' extraction  Not changed.                                    none
+             take the database's cut resistance, a tenth of
+             the LEF's, for vias that the LEF does not
+             define; sign-off and the views take the LEF's.
+=== ======== ============================================== =============================================== ==============================

@@ -61,18 +61,16 @@ level       corner  latest at     latest at     latest at     worst setup  worst
                     scan flops    clock gates   partition     slack (ns)   slack (ns)
                     (ns)          (ns)          pins (ns)
 =========== ======= ============= ============= ============= ============ ============
-partition   slow    PENDING       PENDING                     PENDING      PENDING
-partition   fast    PENDING       PENDING                     PENDING      PENDING
-top         slow    PENDING       PENDING       PENDING       PENDING      PENDING
-top         fast    PENDING       PENDING       PENDING       PENDING      PENDING
+partition   slow    5.385         4.667                       30.272       1.726
+partition   fast    1.912         1.697                       34.097       0.369
+top         slow    7.555         7.919         5.717         24.916       1.940
+top         fast    2.652         2.800         2.046         32.300       0.580
 =========== ======= ============= ============= ============= ============ ============
 
-The entries marked PENDING are filled from the first routed run of both
-levels with these constraints. At placement, with the placement estimate and
-ideal clocks, the partition's network took 5.35 ns at the slow corner to its
-latest scan flop, and the top's took 7.47 ns to its own latest flop and
-6.21 ns to the partition pins, about 11.6 ns from the pin to the farthest
-partition flop.
+The figures are from runs p22 (partition) and t47 (top). At the slow corner
+the farthest partition flop sees ``scan_en`` about 11.1 ns after the top's
+pin (5.72 ns to the partition pin and 5.39 ns inside it), well within the
+40 ns shift period.
 
 Scan chains
 -----------

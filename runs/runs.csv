@@ -78,3 +78,7 @@ t43,dcb,"33c916f (make signoff NUM_CORES=8 from an empty build folder, on p18's 
 t44,dcb,"33c916f (make dcb-final NUM_CORES=8 from an empty build folder in a second checkout, on p19's views)",6_final,0.151,0.00,0.046,0,0,25735,552800,"second build beside t43, equal to it; top global-route database 20 bytes apart with equal DEF and guides (runs/p18_t46_repeat_builds.rst)"
 t45,dcb,"33c916f with the top's estimate of 49d6c86 (clone, on p17's views, four threads)",5_2_route,-1.464,-9.77,-0.003,0,0,25739,,"probe on the routed database: estimate -0.503 ns, extraction -1.464 ns; not taken further (runs/p18_t46_repeat_builds.rst)"
 t46,dcb,"49d6c86 flow and RTL (clone, on p18's views, four threads)",5_2_route,-0.773,-27.91,-0.068,0,0,25765,,"global routing -0.787 ns after repair; probe on the routed database: estimate -0.816 ns, extraction -0.773 ns; no ECO or final stage run (runs/p18_t46_repeat_builds.rst)"
+p20,branch_pair,b0fdefc (make branch_pair-final NUM_CORES=8 from an empty build folder),5_3,,,,0,,,,"stopped in its ECO stage: the partition RTL changed again (fd202d2, lane load without the redundant start gate) (runs/p20_t47_reset_tag_first_slot.rst)"
+p21,branch_pair,fd202d2 (make branch_pair-final NUM_CORES=8 from an empty build folder),6_final,-0.170,-0.64,0.055,0,0,35408,,"flow figures; the ECO stage repaired hold and limits only; sign-off setup -0.170 ns on 7 endpoints in u_interpolator, stopped before drc (runs/p20_t47_reset_tag_first_slot.rst)"
+p22,branch_pair,"p21's routed database with the ECO stage of 7fa00fb (setup repair on the extraction)",6_final,0.024,0.00,0.055,0,0,35408,597221,"SIGNOFF PASS, 29 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"
+t47,dcb,"2685356 RTL and constraints with the hooks of 7fa00fb, f0bc9a7 and 30fbeba (make dcb-final NUM_CORES=8 from an empty build folder; stages to detailed routing on p21's views, ECO and final stages on p22's)",6_final,0.047,0.00,0.051,0,0,25735,557355,"global routing run three times (antenna repair: DPL-0036 in the north strip, then GRT-0116 after jumpers; diodes only passed, -0.328 ns after repair); routed extraction -0.692 ns, ECO rounds -0.846, -0.228, -0.154 ns; final stage +0.051 ns; first sign-off failed clock-pin slew (190.76 ps), final stage again with six clock-pin buffers; SIGNOFF PASS, 30 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"

@@ -107,6 +107,9 @@ foreach {kind label} $kinds {
   dict set latest $kind {}
   dict set earliest $kind {}
 }
+# The arrival properties read -inf until the timing has been updated.
+sta::worst_slack_cmd max
+set unreached {}
 foreach pin $loads {
   set kind [load_kind $pin]
   dict incr count $kind
@@ -116,6 +119,10 @@ foreach pin $loads {
   }
   set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  if {!($late > -1e30 && $late < 1e30 && $early > -1e30 && $early < 1e30)} {
+    lappend unreached [get_full_name $pin]
+    continue
+  }
   if {[dict get $latest $kind] eq {} || $late > [lindex [dict get $latest $kind] 0]} {
     dict set latest $kind [list $late [get_full_name $pin]]
   }
@@ -125,6 +132,9 @@ foreach pin $loads {
 }
 
 set failures {}
+if {[llength $unreached]} {
+  lappend failures "no arrival at [llength $unreached] loads, [lindex $unreached 0] among them"
+}
 set setup [worst_path max -from [get_ports scan_en]]
 set hold [worst_path min -from [get_ports scan_en]]
 if {$setup eq {}} {
