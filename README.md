@@ -20,145 +20,89 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-A clean clone of commit ead51aa, built as a new user would (`build/` linked
-to an empty folder, `make signoff NUM_CORES=8`) on another machine of the
-same kind, did not repeat run t42, and make ended with status 2. Its
-partition signed off with other figures (SIGNOFF PASS, 30 checks, setup
-+0.196 ns, hold +0.067 ns, 596,750 um² of cells, against +0.215 ns, +0.067
-ns and 596,840 um² in p17). The top's clock tree and routed database
-differed from t42's, and its ECO stage read -1.596 ns on the routed
-database and, after repair, stopped with `eco: scan_in[0] has no cell
-driver`, with seven pins over their limits (`input331/A` on the net of the
-`scan_in[0]` port among them). That build made no top GDS, views or top
-sign-off, so the sign-off below is not yet a property of the repository.
+The present design (the AXI port's reset, the symbol tag, the partition's
+first slot, the timed `scan_en` network and the per-corner views) was laid
+out once, both levels starting from an empty build folder, signed off by
+`signoff run` at both levels, and checked with the project's own scripts
+(run record "Runs p20 to p22 and t47"):
 
-The causes have been traced since (run record "Runs p18, p19 and t43 to
-t46", design review D31 to D37), and release 1.1 is not cut yet:
+* Partition, run p22: SIGNOFF PASS (29 checks; setup +0.024 ns, hold
+  +0.055 ns) (`runs/reports/p22_branch_pair_signoff.txt`).
+* Top, run t47: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.047 ns, hold +0.051 ns) (`runs/reports/t47_dcb_signoff.txt`).
+  [signoff/pending](signoff/pending) is empty.
+* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.024 ns, hold +0.051 ns), the SRAM path report (at least +0.991 ns), the `scan_en` network report and the floorplan report pass
+  (`runs/reports/t47_netlist_sim_and_reports.txt`).
 
-* The partition's clock tree depended on memory addresses (the SRAM clock
-  leaves sorted their flops by handle). Fixed; two builds at commit 33c916f
-  in checkouts at different paths (p18 and t43, p19 and t44) gave equal
-  databases at every stage of both levels through the top's detailed
-  route, and equal partition DEF and GDS (the GDS without its dates).
-  The top's final DEF and GDS were equal too (t43, t44). p18 signed off
-  (SIGNOFF PASS, 30 checks, setup +0.232 ns, hold +0.066 ns,
-  `runs/reports/p18_branch_pair_signoff.txt`); t43's sign-off gave no
-  verdict, since the run was stopped before its end.
-* Port buffers now stand at their ports and the ECO procedures buffer a
-  port-driven net; the top's scan chains run from their ports and back.
-* The register bridge's crossing from `axi_clk` runs from register to
-  register, and the register file registers its read data from its own copy
-  of the address (reviewed twice; AXI top accesses now answer at the second
-  `axi_clk` edge). On t43 the final stage reached +0.151 ns of setup on
-  the flow's extraction with no delay cell on any register's clock pin
-  (t42 needed seven on the bridge's).
-* Routing cost the top about 1.8 ns against its estimate (t43). Fitted to
-  the top's own
-  extraction, the estimate brought the first routed extraction from -1.873
-  to -1.464 ns (TNS -85.2 to -9.8 ns, run t45). With it, the estimate
-  itself shows the misses that extraction showed before: the present RTL
-  reads -0.787 ns after repair at global routing (run t46, worst in
-  `u_rank`), and its routed extraction reads -0.773 ns, within 0.05 ns of
-  its estimate. No ECO or final stage has run on it.
-* The clock trunk nets that every ECO routing opened are now kept whole
-  (shown on a probe of the first ECO round, not yet in a full build).
+The build was not one `make signoff`. The partition's first routed build
+(p21) missed setup by 0.170 ns and the ECO stage was given a setup repair
+(p22 is p21's routed database with it). The top's global routing stopped
+twice in its antenna repair and its first sign-off failed on two clock pins'
+slew; the hooks were changed and the stages run again (global routing with
+diodes only and the north strip's fence released first, a buffer beside
+each slow register clock pin in the final stage). The top's stages up to
+detailed routing read p21's views, its ECO and final stages p22's. No
+single `make signoff` of the present commit has run.
 
-Earlier, both levels were signed off from one `make signoff NUM_CORES=8` with the
-build folder empty at the start (commit d2e7628; run record "Runs t41, p17
-and t42"): the partition `branch_pair` of run p17 and the top `dcb` of run
-t42, each SIGNOFF PASS, and the project's own checks on their netlists
-pass. Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38,
-signed off at commit 88b43dd with `--release` too) stays the released
-layout; no `--release` run was made on p17 and t42.
+Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38, signed
+off at commit 88b43dd with `--release` too) stays the released layout. No
+`--release` run was made on p22 and t47.
 
-* Partition, run p17: SIGNOFF PASS (30 checks; setup +0.215 ns, hold
-  +0.067 ns) (`runs/reports/p17_branch_pair_signoff.txt`).
-* Top, run t42: SIGNOFF PASS (31 checks, lock, levels, drc with all decks
-  and lvs included; setup +0.003 ns, hold +0.042 ns)
-  (`runs/reports/t42_dcb_signoff.txt`). [signoff/pending](signoff/pending)
-  is empty. The setup margin is thin: the worst paths cross from the AXI
-  clock to the core clock at the register bridge, where about 0.4 ns goes
-  to the derates on two unshared clock trees (design review D29).
-* The project's own checks on those netlists pass, as the last step of the
-  same make: scan shift through all 16 chains, the four-state reset
-  simulation, memory BIST over all 20 macros (5,142 cycles), flat timing
-  across both levels in every mode and corner (setup +0.003 ns, hold
-  +0.042 ns), the SRAM path report (at least +0.968 ns) and the
-  utilization, channel and hold-cell report
-  (`runs/reports/t42_netlist_sim_and_reports.txt`).
-* Release 1.0: partition p14 SIGNOFF PASS (setup +0.272 ns, hold +0.065
-  ns) and top t38 SIGNOFF PASS (31 checks; setup +0.080 ns, hold
-  +0.010 ns), both also `--release` SIGNOFF PASS
-  (`runs/reports/p14_branch_pair_signoff_88b43dd.txt`,
-  `p14_branch_pair_release_88b43dd.txt`, `t38_dcb_signoff.txt`,
-  `t38_dcb_release.txt`, `t38_netlist_sim_and_reports_88b43dd.txt`).
-* Rebuilds before t42 did not sign off the top: the second rebuild of
-  88b43dd reached no GDS (design review D26), and the third (run t40, at
-  commit 42834d7, without a sizing round in its final stage) missed setup
-  by 0.142 ns (`runs/reports/t40_dcb_signoff.txt`, D27, D28). The same
-  saved input given to the final stage of d2e7628 (run t41) signed off
-  with the figures of t42.
-
-The run records "Runs t41, p17 and t42", "Release 1.0" and "Runs t35 to t38 and p14" give the causes
-and figures. Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
+Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
 described in `runs/`. Timing from sign-off is with extracted parasitics at
 the slow (1.08 V, 125 C), typical and fast corners, in all four modes, with
 propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.680 ns in every mode and corner | setup +0.215 ns, hold +0.067 ns (p17); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p17, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.003 ns, hold +0.042 ns (t42, one `make signoff` from an empty build folder); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t42, t38 |
+| core clock, partition | 8.680 ns in every mode and corner | setup +0.024 ns, hold +0.055 ns (p22); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p22, p14 |
+| core clock, top | 8.680 ns in every mode and corner | setup +0.047 ns, hold +0.051 ns, flat +0.024 ns and +0.051 ns (t47); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t47, t38 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,148 cycles in the bench; 5,142 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t42 (d2e7628), t38 (88b43dd) |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.968 ns, flop to macro +5.561 ns; clock pin to capture flops within 0.05 ns (p17); +0.945 and +5.450 ns (p14) | p17, p14 |
-| partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,634 cells after synthesis, 33,786 logic cells (39,853 placed; 40,261 in p14) with `TAPS` = 4, the smallest | p7, p14 |
-| top size | 12,000 cells (estimate) | 25,531 cells after synthesis, 556,516 um² of cells after routing and the ECO stages (t42); 553,990 um² (t38) | t42, t38 |
+| memory BIST | under 40,000 cycles | 5,152 cycles in the bench; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t47 |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.991 ns, flop to macro +5.579 ns; clock pin to capture flops within 0.07 ns (p22); +0.945 and +5.450 ns (p14) | p22, p14 |
+| partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,408 cells after synthesis, 33,568 logic cells (40,111 placed) with `TAPS` = 4, the smallest | p22 |
+| top size | 12,000 cells (estimate) | 25,735 cells after synthesis, 557,355 um² of cells after routing and the ECO stages (t47); 553,990 um² (t38) | t47, t38 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3; 843, 843, 843, 844; all 16 shifted in simulation on the routed netlists | p14, t38; all 16 shifted on t42 and p17 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06%; top 0.25% (3.04 mV) (p17, t42); 0.06% and 0.30% (p14, t38) | p17, t42, p14, t38 |
-| power | none set | partition 41.5 mW at the typical corner; die 199.6 mW with each partition at its own figure | p17, t42 (the same in p14, t38) |
-| mutants caught | 26 of 30 and 14 of 20 | top 29 and 19; partition 26 and 17 | `make function` on commit 97daa2f |
-| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | t9, p7 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p17, t42; p14, t38 (also in the release runs) |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t47; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p22, t47 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.66 mV); top 0.25% (2.95 mV) (p22, t47); 0.06% and 0.30% (p14, t38) | p22, t47, p14, t38 |
+| power | none set | partition 41.5 mW at the typical corner; die 199.4 mW with each partition at its own figure | p22, t47 |
+| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p22 and t47 |
+| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p22 and t47 |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p22, t47; p14, t38 (also in the release runs) |
 
 Open items:
 
-* Release 1.1 is not cut: no build of the present commit has run to GDS
-  and sign-off, and the two builds that repeat each other (p18/t43 and
-  p19/t44, commit 33c916f) predate the register file's own address copy,
-  the top's new estimate and the trunk fix.
+* Release 1.1 is not cut: p22 and t47 were not built by one `make signoff`
+  (Status), no second build of the present commit has shown that it
+  repeats, and no `--release` run was made on them.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
   the flow nor sign-off reads (they read the flow platform's, 0.1.3), flat
   timing on the release (t38 and p14) misses setup by 0.160 ns on 12
   endpoints at the slow corner and hold by 0.034 ns on 63 at the fast corner
-  (`runs/reports/t38_flat_timing_kit_views.txt`); on t35 and p13 it missed
-  setup by 0.268 ns on 50 endpoints, inside the partitions too
-  (`u_cordic/scale[4]` -0.16 ns), with hold met
-  (`runs/reports/t35_flat_timing_kit_views.txt`, design review D24). The
-  two sets' timing tables lie within 14.7 ps of each other, but 392 of 412
-  input capacitance ranges widened by up to 65% (`make liberty-compare`,
-  `runs/reports/liberty_views_summary.txt`, D35), which loads every net more
-  for setup and less for hold. No closure against those views was tried. That difference of views was the
-  untraced gap between flat timing and each level alone (D23).
-* The top's closure still rests on its ECO and final stages. With the
-  top's own estimate and the register file's own address copy the routed
-  top reads within 0.05 ns of its estimate (t46: -0.816 ns estimated,
-  -0.773 ns extracted, design review D36), but about 0.77 ns short, in the
-  ranking unit's running sum (`u_rank/run_q`), which repair at global
-  routing does not close. The capacitance ranges of the
-  kit's later views (D35) are not closed against either.
+  (`runs/reports/t38_flat_timing_kit_views.txt`). The two sets' timing
+  tables lie within 14.7 ps of each other, but 392 of 412 input capacitance
+  ranges widened by up to 65% (`make liberty-compare`,
+  `runs/reports/liberty_views_summary.txt`, design review D35). No closure
+  against those views was tried, and p22 and t47 were not timed with them.
+* The margins are thin: setup +0.024 ns in the partition and +0.047 ns at
+  the top, hold +0.051 ns at the top.
 * The chain table of the test description still shows the chains of t42;
-  it is to be written again from the release build.
-* The partition is at about twice its estimated size (35,634 cells after
-  synthesis against 17,000) and the top at about twice (25,531 against
+  it is to be written again from a release build.
+* Weaknesses found and left as they are (design review E7, E14, E15): a
+  tagged window within 64 slots of a first lock or a change of D can hold
+  that boundary's transients; with q the sum of the magnitudes of Sr and
+  Si, P can settle a few samples after the true symbol end; the flow's
+  extraction takes a tenth of the LEF's resistance for vias that the LEF
+  does not define, where sign-off takes the LEF's.
+* The partition is at about twice its estimated size (35,408 cells after
+  synthesis against 17,000) and the top at about twice (25,735 against
   12,000). `TAPS` is at its smallest.
-* Mutants: the top catches 29 of 30; the partition 26 of 30. Every survivor
-  is traced, and those left are argued equivalent in the verification
-  document's Mutation section; none has a formal proof.
+* Mutants: the top catches 28 of 30 and 19 of 20 in control, the partition
+  27 of 30 and 17 of 20. Every survivor is traced, and those left are
+  argued equivalent in the verification document's Mutation section; none
+  has a formal proof.
 
 `make pin-order` passes on the final DEFs of p14 and t38 (release 1.0), as on p13 and t35: the committed
 tables (written from p11 and t27) equal what the generator writes from them.
