@@ -652,6 +652,15 @@ module dcb_tb;
                      write_beats - writes, read_beats - reads));
   endtask
 
+  // a write of LOOP of branch 3 shown from this cycle on
+  task automatic show_loop_write(input logic [31:0] data);
+    s_axi_awaddr = pair_address(3, 0);
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'h3;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+  endtask
+
   // a write shown with the ready low at the given number of edges, withdrawn as axi_aresetn falls
   task automatic withdrawn_write(input int shown, input int edges);
     int writes;
@@ -663,11 +672,7 @@ module dcb_tb;
     reads = read_beats;
     taken = 1'b0;
     axi_tick();
-    s_axi_awaddr = pair_address(3, 0);
-    s_axi_wdata = 32'h16;
-    s_axi_wstrb = 4'h3;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
+    show_loop_write(32'h16);
     repeat (shown) begin
       #1;
       if (s_axi_awready && s_axi_wready)
@@ -736,14 +741,61 @@ module dcb_tb;
     first_access(address, data, writes, reads, what);
   endtask
 
+  // A write shown at edge A with its ready low and withdrawn as axi_aresetn
+  // pulses between A and A + 1, which no edge samples. From A + 1 the master
+  // shows new requests, which may be taken only at edges at which the pins
+  // show their readies high.
+  task automatic shown_before_pulse();
+    axi_tick();
+    show_loop_write(32'h16);
+    #1;
+    if (s_axi_awready || s_axi_wready)
+      fail("write shown before a short AXI reset: ready already high, so the case was not reached");
+    axi_tick();
+    axi_reset_pulse(0);
+  endtask
+
+  // a new write after the pulse, withdrawn in a second AXI reset
+  task automatic write_between_pulses();
+    int writes;
+    int reads;
+    string what;
+    what = "write shown between two AXI resets";
+    writes = write_beats;
+    reads = read_beats;
+    shown_before_pulse();
+    axi_tick();
+    show_loop_write(32'h74);
+    repeat (2) begin
+      #1;
+      if (s_axi_awready || s_axi_wready)
+        fail($sformatf("%s: ready high in the short reset", what));
+      axi_tick();
+    end
+    axi_reset_pulse(12);
+    first_access(pair_address(3, 0), 32'h22, writes, reads, what);
+  endtask
+
+  // a read and a write of CTRL shown together after an AXI reset, where the
+  // read goes first and returns the old value
+  task automatic ctrl_race_after_reset(input int k, input int margin, input string what);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit read_first;
+    value = 32'(cfg_k | (cfg_margin << 8));
+    axi_race(A_CTRL, A_CTRL, 32'(k | (margin << 8)), data, read_first);
+    cfg_k = k;
+    cfg_margin = margin;
+    model.write_ctrl(k, margin);
+    if (!read_first || data != value)
+      fail($sformatf("%s: read first %0d, read 0x%08x, expected 1, 0x%08x", what, read_first, data, value));
+  endtask
+
   // requests withdrawn in an AXI reset, and accepted ones whose response it drops
   task automatic axi_withdraw();
     int lengths [3] = '{0, 1, 6};
     int k;
     int margin;
-    logic [31:0] value;
-    logic [31:0] data;
-    bit read_first;
     wait_quiet();
     set_loop(3, 2, 2);
     for (int shown = 1; shown <= 2; shown++)
@@ -786,16 +838,18 @@ module dcb_tb;
 
     // a read served last, and a pulse that misses every edge
     wait_quiet();
-    value = 32'(cfg_k | (cfg_margin << 8));
     axi_tick();
     axi_reset_pulse(0);
-    axi_race(A_CTRL, A_CTRL, 32'h105, data, read_first);
-    cfg_k = 5;
-    cfg_margin = 1;
-    model.write_ctrl(5, 1);
-    if (!read_first || data != value)
-      fail($sformatf("read and write together after an AXI reset: read first %0d, read 0x%08x, expected 1, 0x%08x",
-                     read_first, data, value));
+    ctrl_race_after_reset(5, 1, "read and write together after an AXI reset");
+
+    // requests shown after a pulse that no edge sees, with a write waiting before it
+    write_between_pulses();
+    wait_quiet();
+    shown_before_pulse();
+    ctrl_race_after_reset(5, 8, "read and write shown after a short AXI reset");
+    expect_register(A_CTRL, 32'hffffffff, 32'h805, "CTRL written after a short AXI reset");
+    expect_register(pair_address(3, 0), 32'hffff, 32'h22, "LOOP after a write withdrawn in a short AXI reset");
+    set_ctrl(5, 1);
     set_loop(3, 1, 3);
   endtask
 
