@@ -135,9 +135,9 @@ The AXI reset is released at the sixth edge after ``axi_aresetn`` rises. The
 AXI outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_aresetn`` falls,
 are low at every ``axi_clk`` edge while it is low, and stay low until the AXI
-reset has been released. A request whose valids are still high at an edge
-after ``axi_aresetn`` has fallen and before the AXI reset takes effect can
-still be taken, although the master sees no handshake.
+reset has been released. A request is taken only at an edge at which the
+master sees its ready high. A request withdrawn while ``axi_aresetn`` is low is
+never performed, and one shown after a reset waits until the ready rises.
 
 * A core reset alone clears the datapath, the slot counter, every configuration
   and status register, the BIST controller and the partitions. Outputs are low

@@ -122,12 +122,22 @@ registers. The copies are cleared by the two-flop synchronizer, held cleared
 until the four-flop synchronizer releases, and drive only the pins. The
 slave's state and the crossing registers follow the originals, which the
 four-flop synchronizer resets, so the pin reaches no logic but the port
-without synchronization. The slave takes a request only at an edge at which
-its ready and the master's valids are high together, so a request that the
-master withdraws in reset is not taken. AXI has the master drive its valids
-low during reset. A request whose valids are still high at an edge after the
-pin has fallen and before the AXI reset takes effect can still be taken, and
-a write so taken is performed, although the master sees no handshake.
+without synchronization. Between the pin's fall and the edge at which the
+AXI reset takes effect the originals can be high while the pins show low,
+so the slave takes a request only at an edge at which four things hold: its
+own ready is high, the master's valids are high, they were high at the edge
+before, and the second stage of the four-flop synchronizer (the early output)
+is high. In normal operation the last two always hold when the ready is high,
+because the ready rises only for valids that were high at the edge before,
+and a master keeps them high until the handshake. AXI has the master drive
+its valids low while the pin is low and raise them no earlier than after the
+first edge at which it is high, so they are low at the first edge after the
+fall, and low at the edge before the second. The ready at the third edge was
+raised from the valids at the first, which were low. From the third edge on
+(the fourth if the first stage settled late) the early output is low until
+the AXI reset takes effect. No request is therefore taken at an edge at
+which the pins show its ready low, and a request withdrawn in reset or shown
+after a short pulse waits until the port reopens.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
 have no synchronizer of their own. Each partition's copy passes one more

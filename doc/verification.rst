@@ -49,15 +49,17 @@ core_reset     core reset alone in mid-traffic, AXI access in the first cycle af
                first valid in each phase of a slot, with window 0's reports checked
                (``make first-slot`` runs them with six taps)
 axi_reset      AXI reset alone in mid-traffic, configuration and data flow kept;    S6, V11, E1,
-               alternating read and write priority; partial byte strobes; responses E2, E4
+               alternating read and write priority; partial byte strobes; responses E2, E4, E16
                held by a low ``s_axi_bready`` and ``s_axi_rready``; a write
                response held across an AXI reset is dropped as ``axi_aresetn``
                falls and the write is performed; writes withdrawn in an AXI reset;
                transactions dropped by short AXI resets, pulses that cross no edge
                included; responses held across an AXI reset with both readies low
                for 16 edges after the release; the port's readies and valids at
-               every edge of an AXI reset; addresses without a register read zero
-               and ignore writes
+               every edge of an AXI reset; after a pulse that no edge sees, with a
+               write waiting and its ready low, a new write withdrawn in a second
+               reset and a read and a write of CTRL kept until accepted;
+               addresses without a register read zero and ignore writes
 carrier_phase  branches at distinct carrier phases, two of them 180 degrees apart   R1, V3
 rank_swap      two equal-quality branches trading rank; tag moves by at most one    R4, S4, V8
                sample per symbol; weights change only at boundaries

@@ -126,9 +126,12 @@ module dcb_axi_slave (
     end
   end
 
-  // a request is taken only with its valids and ready high at one edge
-  assign read_handshake = read_ready && s_axi_arvalid;
-  assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid;
+  // The own readies can be high while the pins show the port cleared, so a
+  // request is also held back by valids that were low at the edge before and
+  // by the early reset output. In normal operation both terms are high
+  // whenever a ready is.
+  assign read_handshake = read_ready && s_axi_arvalid && arvalid_r && axi_early_n;
+  assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid && awvalid_r && wvalid_r && axi_early_n;
 
   // request to the core domain and the response
   assign slave_error = !core_up;
