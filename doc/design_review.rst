@@ -738,9 +738,9 @@ Findings on the AXI reset, the symbol tag and the first slot
 -------------------------------------------------------------
 
 These came from defects found in the RTL, the constraints and the view
-writer (E1, E2, E5, E8, E10 to E12), from a review of the changed reset and
-tag rules against the requirements and the specification alone (E3, E4, E6,
-E7), and from the work on them.
+writer (E1, E2, E5, E8, E10 to E12, E16), from reviews of the changed reset
+and tag rules against the requirements and the specification alone (E3, E4,
+E6, E7, E17 to E19), and from the work on them.
 
 === ======== ============================================== =============================================== ==============================
 id  severity failing case                                   fix                                             cover
@@ -822,4 +822,33 @@ E15 low      The flow's and the ECO procedures' extraction  Not changed.        
              take the database's cut resistance, a tenth of
              the LEF's, for vias that the LEF does not
              define; sign-off and the views take the LEF's.
+E16 high     After an AXI reset pulse that no edge saw,     A request is taken only at an edge at which the ``test=axi_reset``: both
+             with a write shown at the edge before it and   own ready and the valids are high, the valids   cases, 3 errors on the
+             its ready low, the slave's own ready rose for  were high at the edge before and the AXI        previous RTL; the early-output
+             that write while the pins showed the port      reset's early output is high (plan, Clocks,     term, for a first stage that
+             cleared, and the slave took a new write two    resets and modes).                              settles late, is argued in the
+             edges after the pulse: LOOP of branch 3 read                                                   plan and not simulated
+             0x74 instead of 0x22 once that write was
+             withdrawn in a second reset, and a read of
+             CTRL waiting beside a write of 0x805 returned
+             0x805 before the write was accepted.
+E17 medium   Review of the change: if axi_aresetn falls so  Not changed. Closing the window would hold      none
+             close before an edge that the master's dropped every request until the synchronizer has seen
+             valids reach the pins after it, a request      the pin, two axi_clk cycles more on each
+             whose ready was high before the fall is taken  access. The interface (Resets) requires the
+             at that edge, with the pins' ready already     valids low by the first edge after the fall and
+             cleared, and a write is performed.             states the outcome, that of a fall just after
+                                                            the edge.
+E18 low      Review of the change: with a pulse narrower    No change needed: a ready is high for one cycle none; argued in the plan
+             than the port clear's clear-to-output time and and is raised only from valids registered at
+             the first chain stage settling late, a ready   the edge before and while the early output is
+             held high from before the pulse would take a   high, so the ready at the third edge is low and
+             request at the third edge, before an AXI reset at the fifth it was raised while the early
+             that then lasts one cycle.                     output was low. A reset of one cycle still
+                                                            clears every AXI register. The plan states the
+                                                            ready's inputs and the late case.
+E19 low      Review of the change: a master that raises     Not changed: the AXI reset that follows every   none
+             BREADY or RREADY while the port is cleared can such clear drops the response anyway. Stated in
+             end a held response inside the slave at an     the plan.
+             edge at which the pins no longer show it.
 === ======== ============================================== =============================================== ==============================

@@ -135,9 +135,12 @@ The AXI reset is released at the sixth edge after ``axi_aresetn`` rises. The
 AXI outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_aresetn`` falls,
 are low at every ``axi_clk`` edge while it is low, and stay low until the AXI
-reset has been released. A request is taken only at an edge at which the
-master sees its ready high. A request withdrawn while ``axi_aresetn`` is low is
-never performed, and one shown after a reset waits until the ready rises.
+reset has been released. The master's valids must be low at the pins by the
+first ``axi_clk`` edge after ``axi_aresetn`` falls. A request is then taken
+only at an edge at which its ready is high at the pins, so a request withdrawn
+in an AXI reset is never performed and one shown after a reset waits until the
+ready rises. A request still shown at that first edge, with its ready high
+before the fall, is taken there as if the pin had fallen just after the edge.
 
 * A core reset alone clears the datapath, the slot counter, every configuration
   and status register, the BIST controller and the partitions. Outputs are low

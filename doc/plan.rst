@@ -119,25 +119,40 @@ and is released at the sixth edge after it rises.
 
 The ready and valid outputs are copies of the slave's own ready and valid
 registers. The copies are cleared by the two-flop synchronizer, held cleared
-until the four-flop synchronizer releases, and drive only the pins. The
-slave's state and the crossing registers follow the originals, which the
-four-flop synchronizer resets, so the pin reaches no logic but the port
-without synchronization. Between the pin's fall and the edge at which the
-AXI reset takes effect the originals can be high while the pins show low,
-so the slave takes a request only at an edge at which four things hold: its
-own ready is high, the master's valids are high, they were high at the edge
+while its output or any stage of the four-flop synchronizer is low, and drive
+only the pins. The slave's state and the crossing registers follow the
+originals, which the four-flop synchronizer resets, so the pin reaches no
+logic but the port without synchronization.
+
+Between the pin's fall and the edge at which the AXI reset takes effect the
+originals can be high while the pins show low. The slave therefore takes a
+request only at an edge at which its own ready is high, the master's valids
+are high (both AWVALID and WVALID for a write), they were high at the edge
 before, and the second stage of the four-flop synchronizer (the early output)
-is high. In normal operation the last two always hold when the ready is high,
-because the ready rises only for valids that were high at the edge before,
-and a master keeps them high until the handshake. AXI has the master drive
-its valids low while the pin is low and raise them no earlier than after the
-first edge at which it is high, so they are low at the first edge after the
-fall, and low at the edge before the second. The ready at the third edge was
-raised from the valids at the first, which were low. From the third edge on
-(the fourth if the first stage settled late) the early output is low until
-the AXI reset takes effect. No request is therefore taken at an edge at
-which the pins show its ready low, and a request withdrawn in reset or shown
-after a short pulse waits until the port reopens.
+is high. A ready is raised for one cycle, and only from valids registered at
+the edge before and while the early output is high. In normal operation the
+added conditions hold whenever a ready is high, because a master keeps its
+valids high until the handshake. AXI has the master drive its valids low
+while the pin is low and raise them no earlier than after the first edge at
+which it is high. They are therefore low at the first edge after the fall,
+which blocks a request there and at the second edge. The ready at the third
+edge was raised from the valids at the first, so it is low. The early output
+is low at the third and fourth edges, and the AXI reset takes effect at the
+fourth. If the first stage settles late, the early output is low at the
+fourth edge only and the reset takes effect at the fifth, where the ready is
+low because it was raised while the early output was low. No request is
+therefore taken at an edge at which the pins show its ready low, and a
+request withdrawn in reset or shown after a short pulse waits until the port
+reopens.
+
+This relies on the master's valids being low at the pins by the first edge
+after the fall. If the pin falls so close before an edge that the dropped
+valids arrive after it, a request whose ready was high is taken at that edge,
+as if the pin had fallen just after it. The write is then performed and its
+response is lost. Closing that window would hold every request until the
+synchronizer has seen the pin, two cycles more on each access. A master that
+raises BREADY or RREADY while the port is cleared can likewise end a held
+response inside the slave, which the AXI reset would drop anyway.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pin and
 have no synchronizer of their own. Each partition's copy passes one more
