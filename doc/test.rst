@@ -63,13 +63,13 @@ level       corner  latest at     latest at     latest at     worst setup  worst
 =========== ======= ============= ============= ============= ============ ============
 partition   slow    5.385         4.667                       30.272       1.726
 partition   fast    1.912         1.697                       34.097       0.369
-top         slow    7.555         7.919         5.717         24.916       1.940
-top         fast    2.652         2.800         2.046         32.300       0.580
+top         slow    8.116         9.068         5.809         24.818       1.209
+top         fast    2.819         3.252         2.075         32.258       0.375
 =========== ======= ============= ============= ============= ============ ============
 
-The figures are from runs p22 (partition) and t47 (top). At the slow corner
-the farthest partition flop sees ``scan_en`` about 11.1 ns after the top's
-pin (5.72 ns to the partition pin and 5.39 ns inside it), well within the
+The figures are from runs p22 (partition) and t48 (top). At the slow corner
+the farthest partition flop sees ``scan_en`` about 11.2 ns after the top's
+pin (5.81 ns to the partition pin and 5.39 ns inside it), well within the
 40 ns shift period.
 
 Scan chains

@@ -82,3 +82,4 @@ p20,branch_pair,b0fdefc (make branch_pair-final NUM_CORES=8 from an empty build 
 p21,branch_pair,fd202d2 (make branch_pair-final NUM_CORES=8 from an empty build folder),6_final,-0.170,-0.64,0.055,0,0,35408,,"flow figures; the ECO stage repaired hold and limits only; sign-off setup -0.170 ns on 7 endpoints in u_interpolator, stopped before drc (runs/p20_t47_reset_tag_first_slot.rst)"
 p22,branch_pair,"p21's routed database with the ECO stage of 7fa00fb (setup repair on the extraction)",6_final,0.024,0.00,0.055,0,0,35408,597221,"SIGNOFF PASS, 29 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"
 t47,dcb,"2685356 RTL and constraints with the hooks of 7fa00fb, f0bc9a7 and 30fbeba (make dcb-final NUM_CORES=8 from an empty build folder; stages to detailed routing on p21's views, ECO and final stages on p22's)",6_final,0.047,0.00,0.051,0,0,25735,557355,"global routing run three times (antenna repair: DPL-0036 in the north strip, then GRT-0116 after jumpers; diodes only passed, -0.328 ns after repair); routed extraction -0.692 ns, ECO rounds -0.846, -0.228, -0.154 ns; final stage +0.051 ns; first sign-off failed clock-pin slew (190.76 ps), final stage again with six clock-pin buffers; SIGNOFF PASS, 30 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"
+t48,dcb,"16ee2c2 (make dcb-final NUM_CORES=8 from an empty top build folder, on p22's views)",6_final,0.072,0.00,0.042,0,0,25691,570683,"every stage once; global routing -0.186 ns after repair, routed extraction -0.511 ns, ECO rounds -1.045, -0.907, -0.814 ns; final stage +0.071 ns (25 buffers beside small drivers, the register file's read multiplexer); SIGNOFF PASS, 30 checks, --record (runs/t48_axi_take_rule.rst)"

@@ -17,16 +17,16 @@ branch_pair,wire_length_um,1.7146e+06
 dcb,bench_bist_cycles,5152
 dcb,bench_fixed_latency_cycles,27
 dcb,bench_output_interval_cycles,4
-dcb,cell_area_um2,557355
+dcb,cell_area_um2,570683
 dcb,core_area_um2,7.73884e+06
 dcb,die_area_um2,7.76132e+06
 dcb,excepted_endpoints,20
 dcb,exceptions,10
-dcb,hold_slack_ns,0.050799
+dcb,hold_slack_ns,0.041597
 dcb,max_delays_ns,2
 dcb,period_ns,8.68
-dcb,power_mw,199.381
-dcb,setup_slack_ns,0.04723
-dcb,synth_cells,25735
-dcb,timed_endpoints,40814
-dcb,wire_length_um,3.14359e+06
+dcb,power_mw,201.693
+dcb,setup_slack_ns,0.0715
+dcb,synth_cells,25691
+dcb,timed_endpoints,40889
+dcb,wire_length_um,3.3178e+06

@@ -20,32 +20,30 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The present design (the AXI port's reset, the symbol tag, the partition's
-first slot, the timed `scan_en` network and the per-corner views) was laid
-out once, both levels starting from an empty build folder, signed off by
-`signoff run` at both levels, and checked with the project's own scripts
-(run record "Runs p20 to p22 and t47"):
+The present design (the AXI slave's take rule, with the AXI port's reset,
+the symbol tag, the partition's first slot, the timed `scan_en` network and
+the per-corner views of earlier runs) is laid out as partition p22 and top
+t48, signed off by `signoff run` at both levels and checked with the
+project's own scripts (run records "Run t48: the AXI slave's take rule laid
+out" and "Runs p20 to p22 and t47"):
 
-* Partition, run p22: SIGNOFF PASS (29 checks; setup +0.024 ns, hold
-  +0.055 ns) (`runs/reports/p22_branch_pair_signoff.txt`).
-* Top, run t47: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.047 ns, hold +0.051 ns) (`runs/reports/t47_dcb_signoff.txt`).
+* Partition, run p22, signed off again at commit 04e8a21: SIGNOFF PASS (29
+  checks; setup +0.024 ns, hold +0.055 ns)
+  (`runs/reports/p22_branch_pair_signoff_04e8a21.txt`).
+* Top, run t48 (RTL of commit 16ee2c2), signed off at commit 04e8a21: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.072 ns, hold +0.042 ns) (`runs/reports/t48_dcb_signoff.txt`).
   [signoff/pending](signoff/pending) is empty.
-* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.024 ns, hold +0.051 ns), the SRAM path report (at least +0.991 ns), the `scan_en` network report and the floorplan report pass
-  (`runs/reports/t47_netlist_sim_and_reports.txt`).
+* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.024 ns, hold +0.042 ns), the SRAM path report (at least +0.991 ns), the `scan_en` network report and the floorplan report pass
+  (`runs/reports/t48_netlist_sim_and_reports.txt`).
 
-The build was not one `make signoff`. The partition's first routed build
-(p21) missed setup by 0.170 ns and the ECO stage was given a setup repair
-(p22 is p21's routed database with it). The top's global routing stopped
-twice in its antenna repair and its first sign-off failed on two clock pins'
-slew; the hooks were changed and the stages run again (global routing with
-diodes only and the north strip's fence released first, a buffer beside
-each slow register clock pin in the final stage). The top's stages up to
-detailed routing read p21's views, its ECO and final stages p22's. No
+The top t48 is one `make dcb-final` from an empty top build folder on p22's
+views, with every stage run once. The partition p22 is not one build: its
+first routed build (p21) missed setup by 0.170 ns, and p22 is p21's routed
+database with the ECO stage's setup repair that the flow now holds. No
 single `make signoff` of the present commit has run.
 
 Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38, signed
 off at commit 88b43dd with `--release` too) stays the released layout. No
-`--release` run was made on p22 and t47.
+`--release` run was made on p22 and t48.
 
 Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
 described in `runs/`. Timing from sign-off is with extracted parasitics at
@@ -55,26 +53,26 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 8.680 ns in every mode and corner | setup +0.024 ns, hold +0.055 ns (p22); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p22, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.047 ns, hold +0.051 ns, flat +0.024 ns and +0.051 ns (t47); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t47, t38 |
+| core clock, top | 8.680 ns in every mode and corner | setup +0.072 ns, hold +0.042 ns, flat +0.024 ns and +0.042 ns (t48); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t48, t38 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,152 cycles in the bench; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t47 |
+| memory BIST | under 40,000 cycles | 5,152 cycles in the bench; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t48 |
 | SRAM paths | at least 0.2 ns setup slack | macro to flop +0.991 ns, flop to macro +5.579 ns; clock pin to capture flops within 0.07 ns (p22); +0.945 and +5.450 ns (p14) | p22, p14 |
 | partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,408 cells after synthesis, 33,568 logic cells (40,111 placed) with `TAPS` = 4, the smallest | p22 |
-| top size | 12,000 cells (estimate) | 25,735 cells after synthesis, 557,355 um² of cells after routing and the ECO stages (t47); 553,990 um² (t38) | t47, t38 |
+| top size | 12,000 cells (estimate) | 25,691 cells after synthesis, 570,683 um² of cells after routing and the ECO stages (t48); 553,990 um² (t38) | t48, t38 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t47; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p22, t47 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.66 mV); top 0.25% (2.95 mV) (p22, t47); 0.06% and 0.30% (p14, t38) | p22, t47, p14, t38 |
-| power | none set | partition 41.5 mW at the typical corner; die 199.4 mW with each partition at its own figure | p22, t47 |
-| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p22 and t47 |
-| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p22 and t47 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p22, t47; p14, t38 (also in the release runs) |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t48; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p22, t48 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.66 mV); top 0.29% (3.47 mV) (p22, t48); 0.06% and 0.30% (p14, t38) | p22, t48, p14, t38 |
+| power | none set | partition 41.5 mW at the typical corner; die 201.7 mW with each partition at its own figure | p22, t48 |
+| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p22 and t48 |
+| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p22 and t48 |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p22, t48; p14, t38 (also in the release runs) |
 
 Open items:
 
-* Release 1.1 is not cut: p22 and t47 were not built by one `make signoff`
+* Release 1.1 is not cut: p22 and t48 were not built by one `make signoff`
   (Status), no second build of the present commit has shown that it
   repeats, and no `--release` run was made on them.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
@@ -85,19 +83,25 @@ Open items:
   tables lie within 14.7 ps of each other, but 392 of 412 input capacitance
   ranges widened by up to 65% (`make liberty-compare`,
   `runs/reports/liberty_views_summary.txt`, design review D35). No closure
-  against those views was tried, and p22 and t47 were not timed with them.
-* The margins are thin: setup +0.024 ns in the partition and +0.047 ns at
-  the top, hold +0.051 ns at the top.
+  against those views was tried, and p22 and t48 were not timed with them.
+* The margins are thin: setup +0.024 ns in the partition and +0.072 ns at
+  the top, hold +0.042 ns at the top (an input port, `br4_valid`, at the
+  fast corner).
 * The chain table of the test description still shows the chains of t42;
   it is to be written again from a release build.
-* Weaknesses found and left as they are (design review E7, E14, E15): a
+* Weaknesses found and left as they are (design review E7, E14, E15, E17): a
   tagged window within 64 slots of a first lock or a change of D can hold
   that boundary's transients; with q the sum of the magnitudes of Sr and
   Si, P can settle a few samples after the true symbol end; the flow's
   extraction takes a tenth of the LEF's resistance for vias that the LEF
-  does not define, where sign-off takes the LEF's.
+  does not define, where sign-off takes the LEF's; if `axi_aresetn` falls
+  so close before an `axi_clk` edge that the master's dropped valids reach
+  the pins after it, a request whose ready was high is taken at that edge
+  (the interface requires the valids low by then). The take rule's term on
+  the early reset output, for a first synchronizer stage that settles late,
+  is argued in the plan and not simulated.
 * The partition is at about twice its estimated size (35,408 cells after
-  synthesis against 17,000) and the top at about twice (25,735 against
+  synthesis against 17,000) and the top at about twice (25,691 against
   12,000). `TAPS` is at its smallest.
 * Mutants: the top catches 28 of 30 and 19 of 20 in control, the partition
   27 of 30 and 17 of 20. Every survivor is traced, and those left are
