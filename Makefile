@@ -10,17 +10,18 @@ branch_pair_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/branch_pair/config.mk WO
 dcb_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcb/config.mk WORK_HOME=$(CURDIR)/build/dcb
 
 .PHONY: ci tables function axi-timing axi-timing-fault first-slot early floorplan-fault place branch_pair-synth branch_pair-place branch_pair-report branch_pair-abstract \
-	dcb-synth dcb-place dcb-report images images-routed clean all branch_pair-final dcb-final signoff layer-rc
+	dcb-synth dcb-place dcb-report images images-routed clean all branch_pair-final dcb-final signoff layer-rc rtl-faults
 
 CI = build/ci
 
 # the test command: sources, bench, coverage and mutants at both levels, the
-# AXI access times, the bench's first-slot resets with six taps, the
-# partition through placement, the early sign-off run of every level, and
-# the faults of the flat-timing verdict and of the Liberty comparison (no
+# AXI access times, the bench's first-slot resets with six taps, two RTL
+# faults that the bench must catch, the partition through placement, the
+# early sign-off run of every level, and the faults of the flat-timing
+# verdict, of the Liberty comparison and of the strict antenna check (no
 # layout needed)
-ci: tables function axi-timing axi-timing-fault first-slot coverage place floorplan-fault early flat-verdict-fault \
-	liberty-compare-fault
+ci: tables function axi-timing axi-timing-fault first-slot rtl-faults coverage place floorplan-fault early flat-verdict-fault \
+	liberty-compare-fault antenna-fault
 
 # the committed tables equal what their generator writes
 tables:
@@ -54,6 +55,12 @@ axi-timing:
 # depends on that phase
 first-slot:
 	bash tests/cases/first_slot/run.sh $(CURDIR)/$(CI)/first_slot 6
+
+# a copy of the RTL with one fault of the register file or of the BIST
+# controller, each failing the one test that checks its rule, and the RTL as
+# it is passing both tests
+rtl-faults:
+	bash tests/cases/rtl_faults/run.sh $(CURDIR)/$(CI)/rtl_faults
 
 axi-timing-fault:
 	mkdir -p $(CI)/axi_timing_fault
@@ -126,15 +133,15 @@ define stream_gds
 endef
 
 # both levels to GDS, their views, the sign-off runs and the project's own
-# checks on the final netlists. Every step runs, and make fails if one did.
-# The partition's sign-off comes first, since the top's check of levels
-# reads it.
+# checks on the final netlists and GDS. Every step runs, and make fails if
+# one did. The partition's sign-off comes first, since the top's check of
+# levels reads it.
 signoff: dcb-final
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/branch_pair.toml || status=1; \
 	signoff run signoff/dcb.toml || status=1; \
-	$(MAKE) -k netlist-sim reports || status=1; \
+	$(MAKE) -k netlist-sim reports antenna || status=1; \
 	exit $$status
 
 # The top's estimate of wire resistance and capacitance (flow/dcb/layer_rc_fit.tcl,
@@ -177,4 +184,4 @@ images-routed:
 clean:
 	rm -rf build/branch_pair/* build/dcb/*
 
-include mk/bench.mk mk/reports.mk mk/netlist_sim.mk mk/handoff.mk mk/pin_order.mk
+include mk/bench.mk mk/reports.mk mk/netlist_sim.mk mk/handoff.mk mk/pin_order.mk mk/antenna.mk

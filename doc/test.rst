@@ -303,6 +303,17 @@ final netlists of runs t9 and p7, and again of runs t29 and p12 and of
 runs t33 and p13, of runs t35 and p13, and of runs t38 and p14 (release
 1.0).
 
+At the ports the 5,133 cycles run from the ``axi_clk`` edge that accepts the
+write of ``START`` to the ``core_clk`` edge at which ``DONE`` is set and
+``RUNNING`` cleared. A read returns the value of the second core cycle after
+the edge that accepts it (Hollyhock-DCB interface, AXI4-Lite port), so a read
+of ``BISTSTA`` accepted 5,132 or more core cycles after the write's accepting
+edge returns ``DONE``, and an earlier one returns ``RUNNING``. The RTL
+testbench checks every read of ``BISTSTA`` in a run against this rule and
+places one read at 5,130 cycles and one at 5,132. Because the ``axi_clk``
+edges fall on every second core cycle, reads cannot tell a ``DONE`` edge at
+5,132 from one at 5,133.
+
 Register map
 ------------
 

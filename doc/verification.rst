@@ -40,9 +40,11 @@ workload       sustained traffic on eight branches with different delays and    
                phases; prints ``output_interval_cycles`` and                        V10
                ``fixed_latency_cycles`` (per branch, all equal); the activity for
                power
-bist_stuck     BIST with a stuck bit in one macro's model: exactly that fail bit    R8
-               set, read over AXI4-Lite; a second start is ignored; prints
-               ``bist_cycles``
+bist_stuck     BIST with a stuck bit in one macro's model: exactly that fail bit    R8, G3
+               set, read over AXI4-Lite; a second start is ignored; every read
+               of ``BISTSTA`` against the edge of ``DONE`` (test description,
+               Memory BIST), with reads accepted 5,130 and 5,132 cycles after
+               the start write; prints ``bist_cycles``
 core_reset     core reset alone in mid-traffic, AXI access in the first cycle after R2, V12, S6,
                it; ready low during reset; test-mode reset bypass; a read and a     E8, E9
                write cut by a core reset answered with SLVERR; core resets with the
@@ -67,16 +69,19 @@ window_edge    symbol timing drifting through the window edge in both directions
                tags 1,151 to 1,153 samples apart; with D = 62 the boundaries
                fall one slot before, at and after the slot at which a window is
                ready
-valid_slip     one branch's valid shifted by one cycle in mid-traffic; weak         R6, V1
+valid_slip     one branch's valid shifted by one cycle in mid-traffic; weak         R6, V1, G2
                branches that exercise the CORDIC's normalization; two branches
                clipped at the pins that saturate the interpolator and rotator;
-               the second branch of a partition out of step for three slots
+               the second branch of a partition out of step for three slots;
+               ``STATUS.ERR`` kept through writes of ID, of CTRL and of STATUS
+               without byte 0, and cleared bit by bit by a write of ones
 delay_limits   D at, just inside and just outside both ends; CFG_ERR; D changed in  R7, V4, V6
                mid-traffic; fixed latency at the smallest and largest D
-bist_traffic   BIST started in mid-traffic, outputs after the restart against the   R2, R8, S5
-               model; no functional access at any macro during BIST; the SRAM rule
+bist_traffic   BIST started in mid-traffic, outputs after the restart against the   R2, R8, S5,
+               model; no functional access at any macro during BIST; the SRAM rule  G3
                of no access around ``A_BIST_EN`` changes, asserted in the bench's
-               macro models
+               macro models; every read of ``BISTSTA`` against the edge of
+               ``DONE``, one accepted 5,132 cycles after the start write
 late_early     branches arriving early and late; symbols line up with the reference S1, V2, V13,
                and the output correlates with the transmitted signal; followed in   E5, E6
                the same run by ``tag_jump``, which checks every tag against the
@@ -264,6 +269,20 @@ each was seen to fail on a bad input:
   planned, and on a chain that changes clock without a lockup latch. CI runs
   it on a copy of the configuration with a wrong top routing layer and needs
   it to fail (``make floorplan-fault``).
+
+A third reads each level's GDS. ``scripts/antenna_check.py`` (``make
+antenna``) runs the kit's antenna deck, changed so that a driver or a diode
+protects a gate only from the metal that joins it, on the whole GDS with the
+SRAMs' and the partitions' metal and gates. Sign-off's antenna check runs
+``check_antennas`` on the routed database, which knows a partition and an
+SRAM only by their LEF, so this check stands in for it (signoff/pending). A
+cumulative ratio up to 1.1 times its limit (220 against 200 on metal) is
+listed and does not fail it, since this reading counts more than the kit's
+deck. It fails on a missing report, a failed or timed-out run and an item
+without its ratio. CI builds an inverter whose driver joins its 800 um
+Metal4 wire only on Metal5 and needs the check to fail with a ratio of 664.7
+on Metal4, and to pass once a diode beside the inverter joins it on Metal1
+(``make antenna-fault``).
 
 Netlist simulations
 -------------------

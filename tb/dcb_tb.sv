@@ -7,6 +7,7 @@ module dcb_tb;
   localparam int LATENCY = FIXED_LATENCY;
   localparam int AXI_TIMEOUT = 400;
   localparam int TAG_GAP_MAX = 2176;
+  localparam int BIST_DONE_EDGE = 5133;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -501,6 +502,18 @@ module dcb_tb;
     if (axi_aclk && s_axi_bvalid && s_axi_bready) begin
       last_bresp = s_axi_bresp;
       write_beats++;
+    end
+
+  // accepting edges at the pins, as cycle numbers
+  longint write_taken = -1;
+  longint read_taken = -1;
+
+  always @(negedge clk)
+    if (axi_aclk) begin
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+        write_taken = cycle + 2;
+      if (s_axi_arvalid && s_axi_arready)
+        read_taken = cycle + 2;
     end
 
   // the port at every axi_aclk edge while axi_aresetn is low and, out of test mode, up to the fourth edge
@@ -1028,15 +1041,20 @@ module dcb_tb;
     return 1'b0;
   endfunction
 
-  // BIST run from the start write to DONE, polled over AXI
-  task automatic run_bist(input bit poke, input bit follow, output longint start, output longint done,
-                          output logic [31:0] status);
+  // BIST run from the start write to DONE, polled over AXI, with one read placed so that it is
+  // accepted probe cycles after the start write
+  task automatic run_bist(input bit poke, input bit follow, input int probe, output longint start,
+                          output longint done, output logic [31:0] status);
     logic [31:0] data;
     bit running_seen;
+    bit probed;
+    longint taken;
     running_seen = 1'b0;
+    probed = 1'b0;
     start = cycle;
     freeze_cycle = cycle - 4 * 8;
     write_register(A_BISTCTL, 32'h1);
+    taken = write_taken;
 
     // the hold begins within 8 cycles of the response, so a few slots go unchecked
     if (follow) begin
@@ -1046,7 +1064,32 @@ module dcb_tb;
       dcb_macro_pkg::quiet = 1'b1;
     end
     forever begin
+      bit placed;
+      bit done_due;
+      placed = 1'b0;
+
+      // The read is shown one tick after this wait, and an idle slave samples it, raises ready and
+      // accepts it at the next three axi_aclk edges, so the wait ends eight cycles before the target.
+      if (!probed && cycle + 32 >= taken + probe) begin
+        while (cycle < taken + probe - 8)
+          @(negedge clk);
+        probed = 1'b1;
+        placed = 1'b1;
+      end
+
       read_register(A_BISTSTA, data);
+      if (placed && read_taken != taken + probe)
+        fail($sformatf("BISTSTA read accepted %0d cycles after the start write, placed for %0d",
+                       read_taken - taken, probe));
+
+      // the value returned is that of the second core cycle after the accepting edge
+      done_due = read_taken + 1 >= taken + BIST_DONE_EDGE;
+      if (done_due && data[1:0] != 2'b01)
+        fail($sformatf("BISTSTA reads 0x%08x when accepted %0d cycles after the start write, expected DONE",
+                       data, read_taken - taken));
+      if (!done_due && data[1:0] != 2'b10)
+        fail($sformatf("BISTSTA reads 0x%08x when accepted %0d cycles after the start write, expected RUNNING",
+                       data, read_taken - taken));
       if (data[1])
         running_seen = 1'b1;
 
@@ -1488,7 +1531,7 @@ module dcb_tb;
     dcb_macro_pkg::fault_value = 1'b1;
     start_traffic();
     wait_slot(600);
-    run_bist(1'b1, 1'b0, start, done, status);
+    run_bist(1'b1, 1'b0, BIST_DONE_EDGE - 3, start, done, status);
     $display("FIGURE bist_cycles %0d", done - start);
     if (done - start > 5120 + 40 + 64)
       fail($sformatf("BIST took %0d cycles from the start write to DONE", done - start));
@@ -1500,7 +1543,7 @@ module dcb_tb;
 
     // a clean run clears the fail bits
     dcb_macro_pkg::fault_instance = -1;
-    run_bist(1'b0, 1'b0, start, done, status);
+    run_bist(1'b0, 1'b0, BIST_DONE_EDGE - 1, start, done, status);
     if (status[2])
       fail("BISTSTA.FAIL set after a clean run");
     expect_register(A_BISTFAIL, 32'hfffff, 32'h0, "BISTFAIL after a clean run");
@@ -1798,6 +1841,7 @@ module dcb_tb;
   endtask
 
   task automatic run_valid_slip();
+    logic [1:0] response;
     spread_branches('{0, 2, -3, 1, -1, 3, -2, 2});
 
     // branch 1 carries weak noise alone, so that its sums stay below 64, and branch 7 has half gain
@@ -1834,6 +1878,18 @@ module dcb_tb;
     stop[3] = 1'b0;
     wait_slot(counter_slot + 4);
     expect_register(A_STATUS, 32'hff, 32'h48, "STATUS.ERR after branch 3 stopped");
+
+    // ERR bits clear only by a write of 1 to STATUS with byte 0 enabled
+    write_register(A_ID, 32'hffffffff);
+    expect_register(A_STATUS, 32'hff, 32'h48, "STATUS.ERR after a write of ID");
+    set_ctrl(cfg_k, cfg_margin);
+    expect_register(A_STATUS, 32'hff, 32'h48, "STATUS.ERR after a write of CTRL");
+    axi_write(A_STATUS, 32'h000000ff, 4'b1110, response);
+    if (response != 2'b00)
+      fail($sformatf("write of STATUS without byte 0 answered %0d", response));
+    expect_register(A_STATUS, 32'hff, 32'h48, "STATUS.ERR after a write of STATUS without byte 0");
+    write_register(A_STATUS, 32'h00000008);
+    expect_register(A_STATUS, 32'hff, 32'h40, "STATUS.ERR after bit 3 was written with 1");
     wait_slot(counter_slot + 300);
   endtask
 
@@ -1921,7 +1977,7 @@ module dcb_tb;
 
     // the hold is released about 5,200 cycles after the start, placed mid-window
     wait_slot(3 * SYMBOL_LEN + 200);
-    run_bist(1'b0, 1'b1, start, done, status);
+    run_bist(1'b0, 1'b1, BIST_DONE_EDGE - 1, start, done, status);
     $display("FIGURE bist_cycles %0d", done - start);
     release_slot = (done - c0) / 4;
     restart = (release_slot / SYMBOL_LEN + 1) * SYMBOL_LEN;
