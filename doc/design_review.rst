@@ -852,3 +852,36 @@ E19 low      Review of the change: a master that raises     Not changed: the AXI
              end a held response inside the slave at an     the plan.
              edge at which the pins no longer show it.
 === ======== ============================================== =============================================== ==============================
+
+Findings on antennas and two RTL faults
+---------------------------------------
+
+These came from a strict antenna check of the top's GDS and from two one-line
+RTL faults that passed every bench run. The faults were not in the RTL; the
+bench lacked the checks that show them.
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+G1  high     On the top's GDS (commit 4a65cd0), u_pair0's   Diodes before global routing beside every       make antenna on p24 (no item
+             reg_addr[0] reached a cumulative ratio of      partition input, every gate that an input       over 220, 8 standing at 200.2)
+             1,360 on Metal4 against 200, counted with the  drives and every SRAM input, again after the    and t49; make antenna-fault in
+             partition's gates and a driver or diode        partition's ECO repair (plan, Antenna           CI (an 800 um Metal4 wire
+             protecting only from the metal that joins it.  protection); the top's diodes beside partition  joined to its driver on Metal5
+             Sign-off's antenna check and the flow's repair pins and the gates that partitions drive stay.  fails with 664.7)
+             see the partition as its abstract and an SRAM  make antenna checks each level's GDS and stands
+             as its LEF, so neither showed it.              in for sign-off's antenna check
+                                                            (signoff/pending).
+G2  medium   A register file whose STATUS.ERR bits cleared  The bench's valid_slip run writes ID, CTRL and  test=valid_slip; make
+             on any write with byte 0 enabled (write_status STATUS without byte 0 while ERR reads 0x48, and rtl-faults in CI (the fault
+             || wstrb[0] in place of &&) passed every bench needs 0x48 after each, and 0x40 after a write   fails with STATUS.ERR after a
+             run: no run wrote another register while an    of 0x08 to STATUS. No RTL change.               write of ID reads 0x00000040)
+             ERR bit was set.
+G3  medium   A BIST controller that did not load its hold   The test description fixes the edge of DONE at  test=bist_stuck and
+             count on start (hold of eight cycles in place  the ports (Memory BIST), and the bench checks   test=bist_traffic; make
+             of three after reset) passed every bench run:  every read of BISTSTA against it, with reads    rtl-faults in CI (the fault
+             the bench bounded the run only by 5,224 cycles accepted 5,130 and 5,132 cycles after the start fails with BISTSTA reads
+             from the start write.                          write. A hold one cycle short is not seen,      0x00000002 when accepted 5132
+                                                            since axi_clk edges fall on every second core   cycles after the start write)
+                                                            cycle. No RTL change.
+=== ======== ============================================== =============================================== ==============================

@@ -1422,6 +1422,34 @@ Hold inside the partition is repaired on its extraction to a margin of
 0.07 ns (``flow/eco_repair.tcl``), because timed flat with the top it read
 0.032 ns worse than alone (runs t29 and p12).
 
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+A gate is protected from the charge on its wires only from the metal layer
+on which a driver or a diode joins it. The flow's antenna repair sees a
+partition at the top only as its abstract, which carries no antenna values,
+and an SRAM only as its LEF, whose own wire takes up to 41% of the limit. A
+top wire that reaches a partition input on Metal5 thus leaves the
+partition's Metal4 wire to its gates unprotected while Metal4 is made,
+whatever the top joins to that wire on Metal5. Both levels therefore place
+diodes (``sg13g2_antennanp``) before global routing:
+
+========== ================================================== ======================================
+level      diode beside                                       script
+========== ================================================== ======================================
+partition  every input port, every gate that an input port    ``flow/branch_pair/antennas.tcl``
+           drives, every SRAM input pin
+top        every partition input pin, every top gate that a   ``flow/dcb/partition_antennas.tcl``
+           partition output drives
+========== ================================================== ======================================
+
+The partition's script runs again in its ECO stage, for gates that repair
+put on an input net, and places a diode only where none of the net lies
+within 100 um. Along an SRAM's pin edge the rows are crowded, and
+legalization moves diodes up to 90 um from their pins (run p23). The GDS of
+each level is checked with the kit's deck read in this stricter way
+(verification description, Flow checks).
+
 
 Power grid and IR drop
 ----------------------

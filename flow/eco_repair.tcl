@@ -31,7 +31,11 @@ puts [format "eco_repair: worst hold %.3f ns against a margin of %.3f ns" $hold_
 set setup_margin 0.05
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "eco_repair: worst setup %.3f ns against a margin of %.3f ns" $setup_before $setup_margin]
-if {[llength $pins] == 0 && $hold_before >= $hold_margin && $setup_before >= $setup_margin} {
+set ::antennas_reach_um 100
+set ::antennas_count_only 1
+source [file join [file dirname [info script]] branch_pair antennas.tcl]
+set ::antennas_count_only 0
+if {[llength $pins] == 0 && $hold_before >= $hold_margin && $setup_before >= $setup_margin && $added == 0} {
   return
 }
 
@@ -46,6 +50,9 @@ if {$setup_before < $setup_margin} {
 if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
+
+# diodes beside gates that repair put on input nets
+source [file join [file dirname [info script]] branch_pair antennas.tcl]
 global_connect
 
 # legalize the new cells only, reroute their nets; the stage fails on any
@@ -58,6 +65,33 @@ eco_route eco_repair $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 read_extracted_corners
 puts "eco_repair: after"
 report_electrical
+
+# A small driver of a long net can be left on a setup miss that
+# repair_timing gave up on: an xnor2_1 of u_interpolator drove 78 fF to
+# product[26] at 1.02 ns of slew, -0.012 ns (run p23). Below the setup
+# margin, each small driver of over 60 fF on a path within 0.05 ns of a miss
+# then gets a buffer beside it, as in the top's final stage.
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco_repair: worst setup %.3f ns after routing" $setup_after]
+if {$setup_after < $setup_margin} {
+  set weak [weak_drivers 60]
+  puts "eco_repair: [llength $weak] small drivers of over 60 fF on failing paths: $weak"
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set nets [eco_buffer_drivers $weak eco_weak]
+  source [file join [file dirname [info script]] branch_pair antennas.tcl]
+  global_connect
+  eco_legalize $before
+  lassign [eco_release_wires $before] changed rerouted
+  puts "eco_repair: [llength $nets] buffers beside small drivers, $changed new or moved cells, $rerouted wires removed"
+  global_route -end_incremental
+  eco_route eco_repair $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  read_extracted_corners
+  puts "eco_repair: after the small drivers"
+  report_electrical
+  puts [format "eco_repair: worst setup %.3f ns, hold %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 set pins [pins_near_limit 0.0]
 if {[llength $pins] > 0} {
   error "eco_repair: limits still broken at $pins"

@@ -83,3 +83,5 @@ p21,branch_pair,fd202d2 (make branch_pair-final NUM_CORES=8 from an empty build 
 p22,branch_pair,"p21's routed database with the ECO stage of 7fa00fb (setup repair on the extraction)",6_final,0.024,0.00,0.055,0,0,35408,597221,"SIGNOFF PASS, 29 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"
 t47,dcb,"2685356 RTL and constraints with the hooks of 7fa00fb, f0bc9a7 and 30fbeba (make dcb-final NUM_CORES=8 from an empty build folder; stages to detailed routing on p21's views, ECO and final stages on p22's)",6_final,0.047,0.00,0.051,0,0,25735,557355,"global routing run three times (antenna repair: DPL-0036 in the north strip, then GRT-0116 after jumpers; diodes only passed, -0.328 ns after repair); routed extraction -0.692 ns, ECO rounds -0.846, -0.228, -0.154 ns; final stage +0.051 ns; first sign-off failed clock-pin slew (190.76 ps), final stage again with six clock-pin buffers; SIGNOFF PASS, 30 checks, --record (runs/p20_t47_reset_tag_first_slot.rst)"
 t48,dcb,"16ee2c2 (make dcb-final NUM_CORES=8 from an empty top build folder, on p22's views)",6_final,0.072,0.00,0.042,0,0,25691,570683,"every stage once; global routing -0.186 ns after repair, routed extraction -0.511 ns, ECO rounds -1.045, -0.907, -0.814 ns; final stage +0.071 ns (25 buffers beside small drivers, the register file's read multiplexer); SIGNOFF PASS, 30 checks, --record (runs/t48_axi_take_rule.rst)"
+p23,branch_pair,"RTL of 4a65cd0 with the partition's antenna diodes, a diode where none of the net lay within 10 um (make branch_pair-final NUM_CORES=8 from an empty build folder)",6_final,-0.012,-0.01,0.061,0,0,35408,,"1,126 diodes before global routing; strict antenna check: no item; sign-off setup -0.012 ns on one endpoint (u_interpolator/product[26], an xnor2_1 on 78 fF), not signed off (runs/p23_t49_antenna_diodes.rst)"
+p24,branch_pair,"p23's clock tree with a diode for every target and the ECO stage's pass over small drivers (make branch_pair-final NUM_CORES=8, stages from global routing)",6_final,0.066,0.00,0.054,0,0,35408,603437,"1,159 diodes; ECO -0.289 ns, -0.090 ns after routing, +0.066 ns after 9 buffers beside small drivers; SIGNOFF PASS, 29 checks, --record; strict antenna check: 8 standing items at 200.2 (runs/p23_t49_antenna_diodes.rst)"

@@ -92,6 +92,8 @@ export DCB_MAX_WIRE_LENGTH = 600
 # routing
 export MAKE_TRACKS = $(flow)/make_tracks.tcl
 export FASTROUTE_TCL = $(flow)/fastroute.tcl
+# antenna diodes at the inputs and SRAM pins (flow/branch_pair/antennas.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(flow)/branch_pair/pre_global_route.tcl
 # fill without decap cells, which break the kit's rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # buffers on nets that the extraction puts near a limit, before the fill

@@ -1,0 +1,76 @@
+Runs p23, p24 and t49: antenna diodes at the partition's inputs and SRAMs
+=========================================================================
+
+Cause
+-----
+
+The kit's antenna rule counts a gate as protected only from the metal layer
+on which a driver or a diode joins it. On the top's GDS of commit 4a65cd0
+the net ``reg_addr[0]`` of ``u_pair0`` reached a cumulative ratio of 1,360
+on Metal4 against 200. Neither the flow's antenna repair nor sign-off's
+antenna check saw it, since both know the partition at the top only as its
+abstract, which carries no antenna values, and an SRAM only as its LEF. The
+top already had a diode beside each partition input pin, but the top's
+wire can join that pin, and the diode with it, above the metal that carries
+the partition's wire to its gates.
+
+The partition now places a diode before global routing beside every input
+port, every gate that an input port drives and every SRAM input pin
+(``flow/branch_pair/antennas.tcl``), and its ECO stage places one again
+beside any gate that repair puts on such a net (plan, Antenna protection).
+``make antenna`` reads each level's GDS with the kit's antenna deck changed
+so that a driver or diode protects only from the metal that joins it. It
+stands in for sign-off's antenna check, and two ``tool:`` rows in
+signoff/pending say why.
+
+Partition
+---------
+
+Run p23 was ``make branch_pair-final NUM_CORES=8`` from an empty build
+folder. A target got no diode where one of its net lay within 10 um, so
+1,126 went in, and legalization moved 661 of them more than 10 um from
+their targets, most 35 to 55 um along the SRAMs' crowded pin edges (one
+88 um). The strict check
+passed on p23's GDS with no item, but sign-off's timing missed setup by
+0.012 ns on one endpoint::
+
+    u_interpolator/_14486_/Y (sg13g2_xnor2_1)  78.4 fF  slew 1.024  delay 0.853
+    u_interpolator/product[26]$_DFF_PN0_/D
+    slack -0.012 ns (bist, slow)
+
+The ECO stage's setup repair had left that small driver on its long net.
+Run p24 started again from p23's clock tree, with a diode for every target
+(1,159, every one within 100 um after legalization) and the ECO stage
+extended: where setup is still under its 0.05 ns margin after the ECO
+routing, each small driver of over 60 fF on a path within 0.05 ns of a miss
+gets a buffer beside it, and its nets are routed again.
+
+========================================= ========== =========
+step (p24)                                setup (ns) hold (ns)
+========================================= ========== =========
+global routing, after repair              -0.017
+ECO stage, before (extraction)            -0.289     +0.018
+after repair and routing                  -0.090
+after 9 buffers beside small drivers      +0.066     +0.054
+sign-off                                  +0.066     +0.054
+========================================= ========== =========
+
+Global routing overflowed nowhere, and its antenna repair added 25 diodes.
+Detailed routing ended with no violation in 27 minutes, the ECO stage took
+11. p24's sign-off passed (SIGNOFF PASS, 29 checks, ``--record``): setup
++0.066 ns, hold +0.054 ns, 603,437 um² of cells, 41.5 mW, mutants and
+coverage as before (``runs/reports/p24_branch_pair_signoff.txt``).
+
+The strict check on p24's GDS found no item over 1.1 times its limit and 8
+standing: one ``sg13g2_buf_1`` inside the partition (``fanout3227``, net
+``net3227``) at a ratio of 200.2 against 200 from Metal4 up, counted on its
+two gate polygons at four levels. The flow's antenna check reads that net
+under the limit.
+
+=================== ========== ========== ============ =========================
+run                 setup (ns) hold (ns)  cells (um²)  strict antenna check
+=================== ========== ========== ============ =========================
+p22                 +0.024     +0.055     597,221      not run
+p23                 -0.012     +0.061     not signed   no item
+p24                 +0.066     +0.054     603,437      8 standing (200.2)
+=================== ========== ========== ============ =========================
