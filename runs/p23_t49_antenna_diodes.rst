@@ -74,3 +74,53 @@ p22                 +0.024     +0.055     597,221      not run
 p23                 -0.012     +0.061     not signed   no item
 p24                 +0.066     +0.054     603,437      8 standing (200.2)
 =================== ========== ========== ============ =========================
+
+Top
+---
+
+Run t49 was ``make dcb-final NUM_CORES=8`` from an empty top build folder on
+p24's views, with no top hook changed. Before global routing the top placed
+2,026 diodes beside the partition pins and the gates that partitions drive,
+as before, and global routing's antenna repair added 853 more. Its stages
+ran once each:
+
+============================== ========== ========= =========
+step                           setup (ns) TNS (ns)  hold (ns)
+============================== ========== ========= =========
+global routing, after repair   -0.619
+routed database                -0.860     -16.630   -0.018
+after ECO round 0              -1.832     -15.765   +0.043
+after ECO round 1              -1.465     -7.782    +0.045
+after ECO round 2              -1.383     -4.854    +0.042
+final stage                    +0.059     0         +0.042
+============================== ========== ========= =========
+
+Global routing overflowed nowhere. Detailed routing took 43 minutes, the ECO
+stage 45 and the final stage 22. After the ECO rounds the worst path was
+t48's, the register file's read multiplexer::
+
+    u_regfile/_2004_/Y (sg13g2_nand2_2)  397.6 fF  slew 1.942  delay 1.504
+    u_regfile/_2013_/Y (sg13g2_nand3_1)  146.9 fF  slew 2.002  delay 1.708
+    u_regfile/_2014_/Y (sg13g2_nor2_2)   147.6 fF  slew 1.189  delay 1.503
+    slack -1.383 ns
+
+and the final stage's buffers beside 22 small drivers took setup to
++0.057 ns. Its clock pin step then buffered three register clock pins over
+0.18 ns of slew, but the buffer of ``g_slot[0].u_pair_slot/stray[1]`` was
+put on the clock pin, which lies in the partitions' column, and the
+placement hook moved it 1,524 um east, to the column beside the partitions.
+Sign-off's clocks check failed on that register (0.201 ns at the typical
+corner against 0.150 ns, in all four modes); every other check that ran
+before the run was stopped passed, slack among them. The strict antenna
+check on t49's GDS found no item over 1.1 times its limit and 20 standing:
+p24's buffer and one register input at the top
+(``g_weight[1].u_pair_weight/held_i[20]``, 201.9 from Metal2 up).
+
+The final stage now starts a clock pin buffer on its register's own place,
+which the hook leaves alone, and prints each buffer's distance from its
+register. Run t50 is t49's database with the final stage run again.
+
+In t50 the stage repeated t49's up to that step (22 buffers, +0.057 ns),
+and the three clock pin buffers landed 5.7, 9.0 and 3.8 um from their
+registers. The stage ended at +0.059 ns setup and +0.033 ns hold on the
+flow's extraction, in 19 minutes.

@@ -107,7 +107,10 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 # g_weight[2].u_pair_weight/held_i[20] 590 um from its leaf buffer, with the
 # rest of the leaf's registers in g_weight[1] (0.191 ns at the typical corner,
 # run t47). Hold is repaired after it, since those registers' clocks come
-# later.
+# later. The buffer starts on its register's own place: put on the clock pin,
+# it can lie in the partitions' column, which the placement hook clears, and
+# the buffer of g_slot[0].u_pair_slot/stray[1] went 1,524 um east of its
+# register, whose clock then read 0.201 ns at the typical corner (run t49).
 set clock_slew_limit [expr {[info exists ::env(DCB_CLOCK_PIN_SLEW)] ? $::env(DCB_CLOCK_PIN_SLEW) : 0.18}]
 set slow_clock_pins {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
@@ -122,8 +125,11 @@ if {[llength $slow_clock_pins]} {
   global_route -start_incremental
   set micron [$block getDbUnitsPerMicron]
   set count 0
+  set registers {}
   foreach pin $slow_clock_pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set register [[sta::sta_to_db_pin $pin] getInst]
+    lappend registers $register
+    lassign [$register getLocation] x y
     incr count
     insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
@@ -133,6 +139,16 @@ if {[llength $slow_clock_pins]} {
   global_connect
   eco_reroute_changes $before eco_final "clock pin buffers" $::env(REPORTS_DIR)/6_eco_final_drc.rpt
   puts "eco_final: after clock pin buffers"
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      lassign [[$iterm getInst] getLocation] bx by
+      lassign [$register getLocation] rx ry
+      puts [format "eco_final: clock pin buffer of %s %.1f um away" [$register getName] \
+        [expr {(abs($bx - $rx) + abs($by - $ry)) / double($micron)}]]
+    }
+  }
   report_electrical
 }
 
