@@ -102,10 +102,9 @@ bench in ``tb``.
 Results
 -------
 
-The top's bench and mutant figures below come from runs on commit 2df3da2,
-whose RTL and bench are those of this document. The coverage figures and the
-partition's mutant figures come from the RTL of commit c6ef99b. The twelve
-runs take about 12 s of simulation together.
+The figures below come from the sign-off runs of p24 and t50, whose RTL and
+bench are those of this document. The twelve runs take about 14 s of
+simulation together.
 
 =========== ========================================================= ==========================================
 check       command                                                   result
@@ -114,14 +113,15 @@ bench       ``signoff run signoff/dcb.toml --only bench``             12 of 12 r
                                                                       ``fixed_latency_cycles`` 27 on every
                                                                       branch (limit 32),
                                                                       ``output_interval_cycles`` 4,
-                                                                      ``bist_cycles`` 5,152 (limit 39,999)
-coverage    ``signoff run signoff/dcb.toml --only coverage``          lines 99.5% (1,702 of 1,710),
-                                                                      branches 99.2% (741 of 747)
+                                                                      ``bist_cycles`` 5,145 to 5,158 (limit
+                                                                      39,999)
+coverage    ``signoff run signoff/dcb.toml --only coverage``          lines 99.5% (1,735 of 1,743),
+                                                                      branches 99.2% (759 of 765)
 coverage    ``signoff run signoff/branch_pair.toml --only coverage``  lines 100% (855 of 855),
-                                                                      branches 100% (401 of 401)
+                                                                      branches 100% (403 of 403)
 mutants     ``signoff run signoff/dcb.toml --only mutants``           28 of 30 over all modules (bar 26),
                                                                       19 of 20 in control logic (bar 14)
-mutants     ``signoff run signoff/branch_pair.toml --only mutants``   26 of 30 over all modules (bar 26),
+mutants     ``signoff run signoff/branch_pair.toml --only mutants``   27 of 30 over all modules (bar 26),
                                                                       17 of 20 in control logic (bar 14)
 =========== ========================================================= ==========================================
 

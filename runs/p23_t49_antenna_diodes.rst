@@ -124,3 +124,29 @@ In t50 the stage repeated t49's up to that step (22 buffers, +0.057 ns),
 and the three clock pin buffers landed 5.7, 9.0 and 3.8 um from their
 registers. The stage ended at +0.059 ns setup and +0.033 ns hold on the
 flow's extraction, in 19 minutes.
+
+t50's sign-off passed (SIGNOFF PASS, 30 checks, with drc and lvs,
+``--record``): setup +0.059 ns (func, slow) and hold +0.033 ns (fast),
+571,162 um² of cells, 25,691 cells after synthesis, static IR drop 0.31%
+(3.69 mV), 201.8 mW, mutants 28 of 30 and 19 of 20 with t48's survivors, and
+coverage 99.5% of lines and 99.2% of branches
+(``runs/reports/t50_dcb_signoff.txt``). The strict antenna check on t50's
+GDS gave t49's result, no item over 1.1 times its limit and 20 standing
+(``runs/reports/p24_t50_antenna.txt``). ``make -k netlist-sim reports``
+passed on p24 and t50: scan shift through all 16 chains (1,095 flops in
+each partition chain, 856 in each top chain), the four-state reset
+simulation, memory BIST over all 20 macros (5,146 core cycles), flat timing
+in all four modes and three corners (setup +0.059 ns, hold +0.033 ns at the
+fast corner), SRAM paths at least +0.988 ns, the ``scan_en`` network and the
+floorplan report (``runs/reports/t50_netlist_sim_and_reports.txt``).
+
+=================== ========== ========== ============ ========== =========
+run                 setup (ns) hold (ns)  cells (um²)  IR drop    power
+=================== ========== ========== ============ ========== =========
+t48                 +0.072     +0.042     570,683      0.29%      201.7 mW
+t50                 +0.059     +0.033     571,162      0.31%      201.8 mW
+=================== ========== ========== ============ ========== =========
+
+Not run: a second build of either level, and ``--release``. The partition's
+layout is p24, one build from p23's clock tree; the top's is t50, one build
+from synthesis with its final stage run again.

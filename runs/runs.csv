@@ -85,3 +85,5 @@ t47,dcb,"2685356 RTL and constraints with the hooks of 7fa00fb, f0bc9a7 and 30fb
 t48,dcb,"16ee2c2 (make dcb-final NUM_CORES=8 from an empty top build folder, on p22's views)",6_final,0.072,0.00,0.042,0,0,25691,570683,"every stage once; global routing -0.186 ns after repair, routed extraction -0.511 ns, ECO rounds -1.045, -0.907, -0.814 ns; final stage +0.071 ns (25 buffers beside small drivers, the register file's read multiplexer); SIGNOFF PASS, 30 checks, --record (runs/t48_axi_take_rule.rst)"
 p23,branch_pair,"RTL of 4a65cd0 with the partition's antenna diodes, a diode where none of the net lay within 10 um (make branch_pair-final NUM_CORES=8 from an empty build folder)",6_final,-0.012,-0.01,0.061,0,0,35408,,"1,126 diodes before global routing; strict antenna check: no item; sign-off setup -0.012 ns on one endpoint (u_interpolator/product[26], an xnor2_1 on 78 fF), not signed off (runs/p23_t49_antenna_diodes.rst)"
 p24,branch_pair,"p23's clock tree with a diode for every target and the ECO stage's pass over small drivers (make branch_pair-final NUM_CORES=8, stages from global routing)",6_final,0.066,0.00,0.054,0,0,35408,603437,"1,159 diodes; ECO -0.289 ns, -0.090 ns after routing, +0.066 ns after 9 buffers beside small drivers; SIGNOFF PASS, 29 checks, --record; strict antenna check: 8 standing items at 200.2 (runs/p23_t49_antenna_diodes.rst)"
+t49,dcb,"RTL of 4a65cd0 (make dcb-final NUM_CORES=8 from an empty top build folder, on p24's views)",6_final,0.059,0.00,0.042,0,0,25691,,"every stage once; routed -0.860 ns, ECO rounds -1.832, -1.465, -1.383 ns; final stage +0.059 ns; sign-off's clocks check failed (a clock pin buffer moved 1,524 um from its register, 0.201 ns at the typical corner), run stopped; strict antenna check: 20 standing at up to 201.9 (runs/p23_t49_antenna_diodes.rst)"
+t50,dcb,t49's database with the final stage of a64462c (clock pin buffers start on their registers),6_final,0.059,0.00,0.033,0,0,25691,571162,"clock pin buffers 3.8 to 9.0 um from their registers; SIGNOFF PASS, 30 checks, --record; strict antenna check: 20 standing at up to 201.9; netlist simulations and reports pass (runs/p23_t49_antenna_diodes.rst)"

@@ -14,19 +14,19 @@ branch_pair,setup_slack_ns,0.06589
 branch_pair,synth_cells,35408
 branch_pair,timed_endpoints,45635
 branch_pair,wire_length_um,1.73078e+06
-dcb,bench_bist_cycles,5152
+dcb,bench_bist_cycles,5158
 dcb,bench_fixed_latency_cycles,27
 dcb,bench_output_interval_cycles,4
-dcb,cell_area_um2,570683
+dcb,cell_area_um2,571162
 dcb,core_area_um2,7.73884e+06
 dcb,die_area_um2,7.76132e+06
 dcb,excepted_endpoints,20
 dcb,exceptions,10
-dcb,hold_slack_ns,0.041597
+dcb,hold_slack_ns,0.033148
 dcb,max_delays_ns,2
 dcb,period_ns,8.68
-dcb,power_mw,201.693
-dcb,setup_slack_ns,0.0715
+dcb,power_mw,201.823
+dcb,setup_slack_ns,0.058833
 dcb,synth_cells,25691
 dcb,timed_endpoints,40889
-dcb,wire_length_um,3.3178e+06
+dcb,wire_length_um,3.31707e+06

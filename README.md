@@ -22,28 +22,37 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 The present design (the AXI slave's take rule, with the AXI port's reset,
 the symbol tag, the partition's first slot, the timed `scan_en` network and
-the per-corner views of earlier runs) is laid out as partition p22 and top
-t48, signed off by `signoff run` at both levels and checked with the
-project's own scripts (run records "Run t48: the AXI slave's take rule laid
-out" and "Runs p20 to p22 and t47"):
+the per-corner views of earlier runs, and now antenna diodes at the
+partition's inputs and SRAMs) is laid out as partition p24 and top t50,
+signed off by `signoff run` at both levels and checked with the project's
+own scripts (run record "Runs p23, p24 and t49: antenna diodes at the
+partition's inputs and SRAMs"):
 
-* Partition, run p22, signed off again at commit 04e8a21: SIGNOFF PASS (29
-  checks; setup +0.024 ns, hold +0.055 ns)
-  (`runs/reports/p22_branch_pair_signoff_04e8a21.txt`).
-* Top, run t48 (RTL of commit 16ee2c2), signed off at commit 04e8a21: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.072 ns, hold +0.042 ns) (`runs/reports/t48_dcb_signoff.txt`).
-  [signoff/pending](signoff/pending) is empty.
-* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.024 ns, hold +0.042 ns), the SRAM path report (at least +0.991 ns), the `scan_en` network report and the floorplan report pass
-  (`runs/reports/t48_netlist_sim_and_reports.txt`).
+* Partition, run p24: SIGNOFF PASS (29 checks; setup +0.066 ns, hold
+  +0.054 ns) (`runs/reports/p24_branch_pair_signoff.txt`).
+* Top, run t50: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.059 ns, hold +0.033 ns) (`runs/reports/t50_dcb_signoff.txt`).
+* [signoff/pending](signoff/pending) holds two `tool:` rows, one a level,
+  for sign-off's antenna check: it runs `check_antennas` on the routed
+  database, which knows a partition and an SRAM only by their LEF, and
+  passes. The project's strict check of each level's GDS (`make antenna`)
+  stands in for it and passes on p24 and t50, with no item over 1.1 times
+  its limit and two gates standing at 200.2 and 201.9 against 200
+  (`runs/reports/p24_t50_antenna.txt`).
+* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.059 ns, hold +0.033 ns), the SRAM path report (at least +0.988 ns), the `scan_en` network report and the floorplan report pass
+  (`runs/reports/t50_netlist_sim_and_reports.txt`).
 
-The top t48 is one `make dcb-final` from an empty top build folder on p22's
-views, with every stage run once. The partition p22 is not one build: its
-first routed build (p21) missed setup by 0.170 ns, and p22 is p21's routed
-database with the ECO stage's setup repair that the flow now holds. No
-single `make signoff` of the present commit has run.
+The partition p24 is one build from the clock tree of p23, whose RTL and
+earlier stages are the same; p23 was built from an empty folder and missed
+setup by 0.012 ns, which the ECO stage's new pass over small drivers
+mended. The top t49 is one `make dcb-final` from an empty top build folder
+on p24's views, and t50 is t49's database with the final stage run again
+after its clock pin buffers were mended. No single `make signoff` of the
+present commit has run.
 
 Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38, signed
 off at commit 88b43dd with `--release` too) stays the released layout. No
-`--release` run was made on p22 and t48.
+`--release` run was made on p24 and t50, and the strict antenna check was
+not run on the release.
 
 Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
 described in `runs/`. Timing from sign-off is with extracted parasitics at
@@ -52,27 +61,28 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.680 ns in every mode and corner | setup +0.024 ns, hold +0.055 ns (p22); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p22, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.072 ns, hold +0.042 ns, flat +0.024 ns and +0.042 ns (t48); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t48, t38 |
+| core clock, partition | 8.680 ns in every mode and corner | setup +0.066 ns, hold +0.054 ns (p24); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p24, p14 |
+| core clock, top | 8.680 ns in every mode and corner | setup +0.059 ns, hold +0.033 ns, flat +0.059 ns and +0.033 ns (t50); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t50, t38 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,152 cycles in the bench; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t48 |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.991 ns, flop to macro +5.579 ns; clock pin to capture flops within 0.07 ns (p22); +0.945 and +5.450 ns (p14) | p22, p14 |
+| memory BIST | under 40,000 cycles | 5,145 to 5,158 cycles in the bench, DONE at the edge that the test description gives; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t50 |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.988 ns, flop to macro +5.405 ns; clock pin to capture flops within 0.07 ns (p24); +0.945 and +5.450 ns (p14) | p24, p14 |
 | partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,408 cells after synthesis, 33,568 logic cells (40,111 placed) with `TAPS` = 4, the smallest | p22 |
-| top size | 12,000 cells (estimate) | 25,691 cells after synthesis, 570,683 um² of cells after routing and the ECO stages (t48); 553,990 um² (t38) | t48, t38 |
+| top size | 12,000 cells (estimate) | 25,691 cells after synthesis, 571,162 um² of cells after routing and the ECO stages (t50); 553,990 um² (t38) | t50, t38 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t48; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p22, t48 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.66 mV); top 0.29% (3.47 mV) (p22, t48); 0.06% and 0.30% (p14, t38) | p22, t48, p14, t38 |
-| power | none set | partition 41.5 mW at the typical corner; die 201.7 mW with each partition at its own figure | p22, t48 |
-| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p22 and t48 |
-| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p22 and t48 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p22, t48; p14, t38 (also in the release runs) |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t50; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p24, t50 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.67 mV) (p24); top 0.31% (3.69 mV) (t50); 0.06% and 0.30% (p14, t38) | p24, t50, p14, t38 |
+| power | none set | partition 41.5 mW at the typical corner; die 201.8 mW with each partition at its own figure | p24, t50 |
+| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p24 and t50 |
+| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p24 and t50 |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p24, t50; p14, t38 (also in the release runs) |
+| antennas | the technology LEF's limits | no item over 1.1 times its limit in the strict check of both levels' GDS; 200.2 and 201.9 standing against 200 | p24, t50 |
 
 Open items:
 
-* Release 1.1 is not cut: p22 and t48 were not built by one `make signoff`
+* Release 1.1 is not cut: p24 and t50 were not built by one `make signoff`
   (Status), no second build of the present commit has shown that it
   repeats, and no `--release` run was made on them.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
@@ -83,10 +93,11 @@ Open items:
   tables lie within 14.7 ps of each other, but 392 of 412 input capacitance
   ranges widened by up to 65% (`make liberty-compare`,
   `runs/reports/liberty_views_summary.txt`, design review D35). No closure
-  against those views was tried, and p22 and t48 were not timed with them.
-* The margins are thin: setup +0.024 ns in the partition and +0.072 ns at
-  the top, hold +0.042 ns at the top (an input port, `br4_valid`, at the
-  fast corner).
+  against those views was tried, and p24 and t50 were not timed with them.
+* The margins are thin: setup +0.066 ns in the partition and +0.059 ns at
+  the top, hold +0.033 ns at the top at the fast corner.
+* Sign-off's antenna check stands open in signoff/pending (Status); two
+  gates stand between the limit and 1.1 times it in the strict check.
 * The chain table of the test description still shows the chains of t42;
   it is to be written again from a release build.
 * Weaknesses found and left as they are (design review E7, E14, E15, E17): a
@@ -124,17 +135,19 @@ records only. Its views are written by `make handoff` from those layouts
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
-KLayout, GNU make and Python 3 (with NumPy for `make layer-rc`), with the IHP SG13G2 kit in `$PDK_ROOT`. Nothing
+KLayout (with its Python module for `make antenna`), GNU make and Python 3 (with NumPy for `make layer-rc`), with the IHP SG13G2 kit in `$PDK_ROOT`. Nothing
 else is installed.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: tables, `signoff run --only lock,design,bench,mutants` and `--only coverage` at both levels, the AXI access times of the interface description on the RTL and their fault, the bench's first-slot resets with six interpolator taps, the partition through placement with its checks, the floorplan check's fault, `signoff run --early` at both levels, and the faults of the flat-timing verdict and of the Liberty comparison |
+| `make ci` | the test command: tables, `signoff run --only lock,design,bench,mutants` and `--only coverage` at both levels, the AXI access times of the interface description on the RTL and their fault, the bench's first-slot resets with six interpolator taps, two RTL faults that the bench must catch (`make rtl-faults`), the partition through placement with its checks, the floorplan check's fault, `signoff run --early` at both levels, and the faults of the flat-timing verdict, of the Liberty comparison and of the strict antenna check |
 | `make all` | the same as `make signoff` |
 | `make handoff` | GDS, LEF, two Liberty sets per corner (functional, and merged with `test_mode` and `scan_en` free, which the top's flow and sign-off read from the partition), each timed on its corner's extraction formed as sign-off forms it, one corner a session; netlist, SPEF, the SDC of each mode and a manifest of each level in `build/handoff`, from the final databases without running the flow; a level's views are written again only when the content of their inputs changes |
-| `make signoff` | both levels to GDS, their views, `signoff run` on the partition and then the top, and the netlist simulations and reports; it fails if any of them fails |
+| `make signoff` | both levels to GDS, their views, `signoff run` on the partition and then the top, and the netlist simulations, reports and strict antenna check; it fails if any of them fails |
+| `make antenna` | the strict antenna check of each level's GDS (`scripts/antenna_check.py`): the kit's antenna deck, read so that a driver or diode protects a gate only from the metal that joins it, over the whole GDS with the SRAMs and partitions; it stands in for sign-off's antenna check (the top takes over half an hour) |
+| `make rtl-faults` | the register file's STATUS clear and the BIST controller's hold count, each faulted in a copy of the RTL, must fail the bench's `valid_slip` and `bist_stuck` runs, and the RTL as it is must pass them (`tests/cases/rtl_faults/run.sh`) |
 | `make pin-order` | the pin order tables of both levels from their final DEFs, compared with the committed ones |
 | `make netlist-sim` | scan shift through all 16 chains, the four-state reset simulation and memory BIST on the final netlists, each with its bad-input run |
 | `make reports` | flat timing across both levels (fails on any setup or hold miss, failing endpoint or missing session), the SRAM path report, utilization, channels and hold cells per macro band, the `scan_en` network of both levels in the shift mode at the slow and fast corners (latest arrival at the scan enables, the clock gates' test enables and the partitions' `scan_en` pins, worst setup and hold from the pin; fails on a missing pin, path or check, or a negative slack); `make -f mk/reports.mk flat-timing-kit` times flat with the kit's own standard-cell views instead |
@@ -144,8 +157,8 @@ else is installed.
 | `make first-slot` | the top bench's core resets with the first branch valid in each phase of a slot, built with `TAPS` = 6 (`tests/cases/first_slot/run.sh`) |
 | `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the top's own routed database; `LAYER_RC_RUN` names the run in its header |
 
-`.ci/run` (`make ci`) took about 14 minutes on a clean clone of commit
-30bdae6 with an empty HOME, and passed 11 of 11. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
+`.ci/run` (`make ci`) took about 18 minutes on a clean clone of commit
+96889ce with an empty HOME, beside layout runs, and passed 13 of 13. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
 the flow's configuration and hooks (`flow/`), the sign-off configuration
