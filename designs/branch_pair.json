@@ -72,7 +72,7 @@
       "+test=axi_reset",
       "+test=carrier_phase",
       "+test=rank_swap",
-      "+test=window_edge",
+      "+test=window_edge,ofdm_edge,ofdm_restart",
       "+test=valid_slip",
       "+test=delay_limits",
       "+test=bist_traffic",

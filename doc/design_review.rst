@@ -885,3 +885,76 @@ G3  medium   A BIST controller that did not load its hold   The test description
                                                             since axi_clk edges fall on every second core   cycles after the start write)
                                                             cycle. No RTL change.
 === ======== ============================================== =============================================== ==============================
+
+Review of the peak search change
+--------------------------------
+
+The split search of H1 was reviewed against the requirements and the changed
+specification (Peak search and report, Timing loop) alone, by working symbol
+ends at 0, 1, 20, 21, 127 to 129, 1,023, 1,024, 1,130, 1,148, 1,150 and 1,151
+with neighbouring symbols of 25% more and less prefix energy, drifting symbol
+timing in both directions, restarts, BIST holds, branches out of step and the
+report times. It found the steady state of H1 right at every one of those
+ends, p moving by one sample under fold when the timing drifts across the
+edge, and the settling at slot 19 of the next window 12 slots ahead of the
+report at t_end + 32. H2 came from the bench on the first form of the change.
+The review did not check the CORDIC, which now takes the window angles from
+slot 20 on. Worked by reasoning, two window jobs and two phase jobs of 20
+cycles each, with one window job started again after a phase job, end by
+slot 47, ahead of the results at t_end + 64. No bench run places a boundary
+between slots 20 and 47 of a window, so that case is not tested.
+
+
+=== ======== ============================================== =============================================== ==============================
+id  severity failing case                                   fix                                             cover
+=== ======== ============================================== =============================================== ==============================
+H1  high     OFDM on every branch (600 QPSK subcarriers,    Main search over slots 0 to 1,023 and tail      test=ofdm_edge (d of the late
+             prefix energy varying by about a tenth between search over the last 128 slots, with head and   branches within 32 of branch
+             symbols), five branches ending their symbols   tail verdicts that take only a whole peak (Peak 0's minus 320 at 16
+             at window index 1,150 and three ten samples    search and report). The late branches read d of boundaries, PEAK within 8
+             later at index 8. The window's largest q was   -308 to -328 against branch 0's 9 to 20.        samples of the symbol end in
+             often a partial rise at slot 1,151 or a                                                        every window); fails on the
+             partial fall at slots 0 to 3, so the late                                                      previous RTL with DELTA of
+             branches got e = -1 in place of -10 in those                                                   branches 4, 6 and 7 is -182
+             windows and d settled at -142 to -194 against                                                  -182 -182, expected -320 +- 32
+             -320, about five samples off.
+H2  high     The first form of the change took the tail     The tail replaces the main search's maximum     test=late_early,
+             whenever neither verdict owned its part. For a only with a larger q, except in the case of H3. test=workload,
+             peak in the body both verdicts compare noise,                                                  test=carrier_phase and
+             and late_early's window 3 reported branch 7's                                                  test=ref_loss failed on the
+             tail (q 338,673 at slot 1,151) over its body                                                   first form
+             peak (q 2,471,445 at slot 443): coherent gain
+             0.725 against 0.900.
+H3  medium   The first valid window after a restart has no  A main maximum that lies before slot p_tail -   test=ofdm_restart (symbols
+             valid report before it, so its head is owned.  1,024 of an owned tail and has less than twice  ending at 1,130, the one in
+             With symbols ending at 1,130 and the one       its q is the fall of the previous symbol's copy window 1 with 80% of the
+             before carrying 1.25 times the prefix energy,  of that peak, and the tail is taken.            previous prefix energy; PEAK,
+             q at the window's first slot (1.035 Q0, the                                                    QUALH and QUALL of window 1);
+             fall) beats the own peak Q0 in the tail, and p                                                 fails with the rule taken out
+             is 0, 22 samples off, for one window.                                                          of a copy of the RTL and model
+                                                                                                            (PEAK reads 0, expected 1130
+                                                                                                            +- 8)
+H4  low      The tail counts as owned when the first 20     None. A report before a BIST hold is used once, none
+             slots of the next window are not exact. A BIST and the restart clears the loops. A branch out
+             hold from t_end + 11, with the next symbol     of step sets STATUS.ERR, and with kt above 0
+             ending at slot 15 and 1.25 times the prefix    one report moves d by a fraction of its error.
+             energy, gives a valid report with p = 1,151,
+             16 samples off. A branch out of step in those
+             slots (samples taken as zero) can likewise
+             come out owned, and the report is still
+             eligible, since the branch was in step at
+             t_end.
+H5  low      Branches on opposite sides of a window edge    None. Ranking works on one window of reports.   none
+             report different symbols in one window (those  Windows placed around P for each branch would
+             ending at 1,150 the window's own symbol, those need a window and a report time for each branch
+             at 8 the symbol before). Ranking and weights   at the top.
+             then compare symbols whose prefix energies
+             differ, so weights are off by up to about 12%
+             at 25% more energy, and with a margin of 3 the
+             reference can change. This held before the
+             change too.
+H6  low      The added sentence of Timing loop called e the The sentence now names P.                       none (text)
+             branch's offset from the reference. After a
+             reference change P moves by one sample per
+             boundary, so e is the offset from P.
+=== ======== ============================================== =============================================== ==============================

@@ -302,9 +302,44 @@ for branch 0.
 Peak search and report
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Over window k the partition keeps the largest ``q(t) = mag(Sr(t), Si(t))``,
-the first slot at which it occurs, and S at that slot. At the end of the window
-it reports for each branch:
+The report of window k describes one symbol's own correlation peak, in
+``q(t) = mag(Sr(t), Si(t))`` taken to 31 bits. A symbol's prefix correlation
+rises over the 128 slots before the symbol's last sample and falls over the
+128 after it. Because the window runs freely, a symbol that ends near a window
+edge leaves part of that rise or fall in the neighbouring window, and such a
+partial peak lies on the window's edge instead of on a symbol end. The prefix
+energy of OFDM symbols varies from one symbol to the next, so a partial peak
+can be the largest q of a window. The search therefore keeps two running
+maxima, each with the first slot at which it occurs and S at that slot:
+
+* the main search over slots 0 to 1,023 of the window (head, slots 0 to 127,
+  and body);
+* the tail search over slots 1,024 to 1,151.
+
+The head is owned by window k unless the previous window's report is valid and
+the largest q of the head is at most the largest q of the previous window's
+tail. A head that is not owned holds the fall of that tail's peak, and the
+main search then starts again at slot 128. The tail is owned unless the first
+20 slots of window k + 1 are exact (as for valid below) and one of them has a
+larger q than the tail's largest. A tail that is not owned holds the rise of a
+peak that ends after the window. The window's peak is the tail's maximum when
+its q is larger than the main search's and either the tail is owned or the
+head is not. The second case is a peak within a few slots of the window edge,
+whose halves leave neither the head nor the tail owned. The tail's maximum is
+also taken when the tail is owned and the main search's maximum lies before
+slot p_tail - 1,024 (p_tail being the tail maximum's slot) with less than
+twice the tail's q. Such a maximum is the fall of the previous symbol's copy
+of the tail's peak. The head verdict cannot see it in the first valid window
+after a restart, because the window before that is not valid, and the factor
+of two keeps a body peak against a tail of noise. Otherwise the peak is the
+main search's maximum. Window k's peak
+is therefore settled at slot 19 of window k + 1, ahead of the report to the
+top at t_end + 32. A symbol whose peak is cut by an edge is reported whole by
+the window on the other side of it, so p follows the symbol end, to within
+the spread of the peak itself, for any timing of the symbols against the
+windows.
+
+For each window the partition reports for each branch:
 
 * quality q, 31 bits unsigned;
 * peak index p = (peak slot) mod 1,152, 11 bits;
@@ -359,7 +394,11 @@ and the branch's report valid:
 where P_new is the reference peak index that takes effect at this boundary and
 kt is the branch's timing gain register (0 to 7, where 0 moves at once). The
 sign makes a late branch (p > P) get less delay, so its symbols line up with
-the reference's. kt and kp are taken at slot B - 2.
+the reference's. Since p is the branch's own symbol end (see Peak search
+and report), e is the branch's offset in samples from P, to which every branch
+is aligned, for any timing of the symbols against the windows, also where the
+branch and the reference end their symbols on different sides of a window
+edge. kt and kp are taken at slot B - 2.
 
 d follows d_target by at most one sample per slot, in every slot:
 ``d(t) = d(t - 1) + clamp(d_target - d(t - 1), -32, 32)``. The integer delay

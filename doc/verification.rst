@@ -69,6 +69,21 @@ window_edge    symbol timing drifting through the window edge in both directions
                tags 1,151 to 1,153 samples apart; with D = 62 the boundaries
                fall one slot before, at and after the slot at which a window is
                ready
+ofdm_edge      follows ``window_edge`` in its run; OFDM symbols of 600 QPSK          H1
+               subcarriers on every branch, three branches ten samples late, so
+               that their symbols end at window index 8 while the reference's end
+               at 1,150; the late branches' d within one sample of the reference's
+               minus 10 samples at 16 boundaries, with the lock and reference kept;
+               ``PEAK`` of every branch read in every window from window 1 on and
+               held to 8 samples of the branch's symbol end, with the symbol that
+               ends in window 1 at 80% of the prefix energy of the one before it
+ofdm_restart   follows ``ofdm_edge`` in its run; after a core reset, OFDM symbols   H3
+               ending at window index 1,130 on every branch, the one that ends in
+               window 1 at 80% of the prefix energy of the one before it, so that
+               window 1, the first valid window, opens with the larger fall of
+               window 0's last peak (checked by the bench's own correlator, whose
+               tail q must equal ``QUALH`` and ``QUALL``); ``PEAK`` of every
+               branch in windows 1 to 3 held to 8 samples of the symbol end
 valid_slip     one branch's valid shifted by one cycle in mid-traffic; weak         R6, V1, G2
                branches that exercise the CORDIC's normalization; two branches
                clipped at the pins that saturate the interpolator and rotator;

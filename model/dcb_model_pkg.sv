@@ -158,11 +158,18 @@ package dcb_model_pkg;
     longint peak_slot [BRANCHES];
     longint peak_r [BRANCHES];
     longint peak_i [BRANCHES];
+    longint tail_q [BRANCHES];
+    longint tail_slot [BRANCHES];
+    longint tail_r [BRANCHES];
+    longint tail_i [BRANCHES];
+    bit head_owned [BRANCHES];
+    bit last_window_valid;
     int in_step_count [BRANCHES];
 
     // window reports, four windows deep
     longint report_window [4];
     longint report_q [4][BRANCHES];
+    longint search_q [4][BRANCHES];
     int report_peak [4][BRANCHES];
     bit report_valid [4][BRANCHES];
     int report_angle [4][BRANCHES];
@@ -246,6 +253,14 @@ package dcb_model_pkg;
       out_tag = 0;
       held = 0;
       window_held = 0;
+      last_window_valid = 0;
+      for (int b = 0; b < BRANCHES; b++) begin
+        tail_q[b] = 0;
+        tail_slot[b] = 0;
+        tail_r[b] = 0;
+        tail_i[b] = 0;
+        head_owned[b] = 1;
+      end
       partition_restart();
     endfunction
 
@@ -498,12 +513,44 @@ package dcb_model_pkg;
         sum_r[b] = wrap(sum_r[b] + pr - hr, 32);
         sum_i[b] = wrap(sum_i[b] + pi - hi, 32);
 
-        q = magnitude(sum_r[b], sum_i[b]);
-        if (t % SYMBOL_LEN == 0 || q > peak_q[b]) begin
-          peak_q[b] = q;
-          peak_slot[b] = t;
-          peak_r[b] = sum_r[b];
-          peak_i[b] = sum_i[b];
+        q = magnitude(sum_r[b], sum_i[b]) & 31'h7fffffff;
+        if (t % SYMBOL_LEN == CP_LEN)
+          head_owned[b] = !last_window_valid || peak_q[b] > tail_q[b];
+        if (t % SYMBOL_LEN < SYMBOL_LEN - CP_LEN) begin
+          if (t % SYMBOL_LEN == 0 || (t % SYMBOL_LEN == CP_LEN && !head_owned[b]) || q > peak_q[b]) begin
+            peak_q[b] = q;
+            peak_slot[b] = t;
+            peak_r[b] = sum_r[b];
+            peak_i[b] = sum_i[b];
+          end
+        end else if (t % SYMBOL_LEN == SYMBOL_LEN - CP_LEN || q > tail_q[b]) begin
+          tail_q[b] = q;
+          tail_slot[b] = t;
+          tail_r[b] = sum_r[b];
+          tail_i[b] = sum_i[b];
+        end
+      end
+
+      // the previous window's tail replaces its report when the slots after it hold no larger value
+      if (t % SYMBOL_LEN == AHEAD_SLOTS - 1 && t >= SYMBOL_LEN) begin
+        int w;
+        bit ahead_exact;
+        w = int'((t / SYMBOL_LEN - 1) % 4);
+        ahead_exact = t - (AHEAD_SLOTS - 1) >= restart_slot + SYMBOL_LEN && !window_held;
+        for (int b = 0; b < BRANCHES; b++) begin
+          bit tail_owned;
+          bit main_is_fall;
+          bit take_tail;
+          tail_owned = !ahead_exact || tail_q[b] >= peak_q[b];
+          main_is_fall = tail_owned && report_peak[w][b] + (SYMBOL_LEN - CP_LEN) < tail_slot[b] % SYMBOL_LEN &&
+                         search_q[w][b] < 2 * tail_q[b];
+          take_tail = (tail_owned || !head_owned[b]) && tail_q[b] > search_q[w][b] || main_is_fall;
+          if (take_tail) begin
+            search_q[w][b] = tail_q[b];
+            report_q[w][b] = report_valid[w][b] ? tail_q[b] : 0;
+            report_peak[w][b] = int'(tail_slot[b] % SYMBOL_LEN);
+            report_angle[w][b] = angle(tail_r[b], tail_i[b]);
+          end
         end
       end
 
@@ -516,9 +563,11 @@ package dcb_model_pkg;
         report_window[w] = t / SYMBOL_LEN;
         report_k[w] = ctrl_k;
         report_margin[w] = ctrl_margin;
+        last_window_valid = valid;
         for (int b = 0; b < BRANCHES; b++) begin
           report_valid[w][b] = valid;
-          report_q[w][b] = valid ? (peak_q[b] & 31'h7fffffff) : 0;
+          search_q[w][b] = peak_q[b];
+          report_q[w][b] = valid ? peak_q[b] : 0;
           report_peak[w][b] = int'(peak_slot[b] % SYMBOL_LEN);
           report_angle[w][b] = angle(peak_r[b], peak_i[b]);
           report_in_step[w][b] = in_step_count[b] >= SYMBOL_LEN;

@@ -84,11 +84,19 @@ module bp_peak
   // slot of the sums being searched, two slots behind the counter
   logic [10:0] search_pos;
   logic        search_first;
+  logic        search_body;
+  logic        search_tail_first;
+  logic        search_head_end;
+  logic        search_decide;
   logic [1:0]  window_valid_delay;
   logic        delay_clk;
 
   assign search_pos = (slot_pos >= 11'd2) ? slot_pos - 11'd2 : slot_pos + 11'(SYMBOL_LEN - 2);
   assign search_first = (search_pos == 11'd0);
+  assign search_body = (search_pos < 11'(SYMBOL_LEN - CP_LEN));
+  assign search_tail_first = (search_pos == 11'(SYMBOL_LEN - CP_LEN));
+  assign search_head_end = (search_pos == 11'(CP_LEN));
+  assign search_decide = (search_pos == 11'(AHEAD_SLOTS));
 
   dcb_clock_gate u_gate_delay (.clk(clk), .enable(in_slot), .test_enable(scan_en), .gated_clk(delay_clk));
 
@@ -100,14 +108,27 @@ module bp_peak
     end
   end
 
+  // The last 128 slots of a window are searched apart from the rest, because they can hold the
+  // rise of a peak that ends after the window. Its first 128 slots can likewise hold the fall of
+  // the previous window's peak, and the body search then starts again after them.
   for (genvar b = 0; b < 2; b++) begin : g_branch
     logic        search;
-    logic        better;
+    logic        main_load;
+    logic        tail_load;
+    logic        head_owned;
+    logic        head_owned_now;
+    logic        tail_owned;
+    logic        main_is_fall;
+    logic        take_tail;
     logic [30:0] max_q;
     logic [10:0] max_peak;
     logic [31:0] max_re;
     logic [31:0] max_im;
     logic        max_valid;
+    logic [30:0] tail_q;
+    logic [10:0] tail_peak;
+    logic [31:0] tail_re;
+    logic [31:0] tail_im;
     logic        request;
     logic [30:0] final_q;
     logic [10:0] final_peak;
@@ -135,17 +156,28 @@ module bp_peak
     logic [31:0] sum_im;
 
     assign search = (phase == 2'(2 * b + 2));
-    assign better = search_first || (quality > max_q);
     assign sum_re = (b == 0) ? sum0_re : sum1_re;
     assign sum_im = (b == 0) ? sum0_im : sum1_im;
 
+    // verdicts on the window edges
+    assign head_owned_now = !final_valid || (max_q > tail_q);
+    assign tail_owned = !max_valid || (tail_q >= max_q);
+    assign main_is_fall = tail_owned && ({1'b0, final_peak} + 12'(SYMBOL_LEN - CP_LEN) < {1'b0, tail_peak}) && (final_q < {tail_q, 1'b0});
+    assign take_tail = ((tail_owned || !head_owned) && (tail_q > final_q)) || main_is_fall;
+    assign main_load = search_first || (search_head_end && !head_owned_now) || (search_body && (quality > max_q));
+    assign tail_load = search_tail_first || (!search_body && (quality > tail_q));
+
     logic max_clk;
+    logic tail_clk;
+    logic head_clk;
     logic valid_clk;
     logic done_clk;
     logic angle_clk;
-    dcb_clock_gate u_gate_max (.clk(clk), .enable(search && better), .test_enable(scan_en), .gated_clk(max_clk));
+    dcb_clock_gate u_gate_max (.clk(clk), .enable(search && main_load), .test_enable(scan_en), .gated_clk(max_clk));
+    dcb_clock_gate u_gate_tail (.clk(clk), .enable(search && tail_load), .test_enable(scan_en), .gated_clk(tail_clk));
+    dcb_clock_gate u_gate_head (.clk(clk), .enable(search && search_head_end), .test_enable(scan_en), .gated_clk(head_clk));
     dcb_clock_gate u_gate_valid (.clk(clk), .enable(search), .test_enable(scan_en), .gated_clk(valid_clk));
-    dcb_clock_gate u_gate_done (.clk(clk), .enable(search && search_first), .test_enable(scan_en), .gated_clk(done_clk));
+    dcb_clock_gate u_gate_done (.clk(clk), .enable(search && (search_first || (search_decide && take_tail))), .test_enable(scan_en), .gated_clk(done_clk));
     dcb_clock_gate u_gate_angle (.clk(clk), .enable(angle_done && (angle_branch == 1'(b))), .test_enable(scan_en), .gated_clk(angle_clk));
 
     always_ff @(posedge max_clk or negedge rst_n) begin
@@ -162,17 +194,40 @@ module bp_peak
       end
     end
 
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_q <= '0;
+        tail_peak <= '0;
+        tail_re <= '0;
+        tail_im <= '0;
+      end else begin
+        tail_q <= quality;
+        tail_peak <= search_pos;
+        tail_re <= sum_re;
+        tail_im <= sum_im;
+      end
+    end
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_owned <= 1'b1;
+      end else begin
+        head_owned <= head_owned_now;
+      end
+    end
+
     always_ff @(posedge valid_clk or negedge rst_n) begin
       if (!rst_n) begin
         max_valid <= 1'b0;
         request <= 1'b0;
       end else begin
         max_valid <= window_valid_delay[1];
-        request <= search_first;
+        request <= search_decide;
       end
     end
 
-    // the finished window moves out as the next one starts
+    // the finished window moves out as the next one starts, and its tail replaces it once
+    // the slots after the window show that the tail holds a whole peak
     always_ff @(posedge done_clk or negedge rst_n) begin
       if (!rst_n) begin
         final_q <= '0;
@@ -180,12 +235,17 @@ module bp_peak
         final_re <= '0;
         final_im <= '0;
         final_valid <= 1'b0;
-      end else begin
+      end else if (search_first) begin
         final_q <= max_q;
         final_peak <= max_peak;
         final_re <= max_re;
         final_im <= max_im;
         final_valid <= max_valid;
+      end else begin
+        final_q <= tail_q;
+        final_peak <= tail_peak;
+        final_re <= tail_re;
+        final_im <= tail_im;
       end
     end
 

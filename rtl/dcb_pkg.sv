@@ -23,6 +23,7 @@ package dcb_pkg;
   localparam int REPORT_SLOTS = 32;
   localparam int READY_SLOTS = 64;
   localparam int THETA_SLOTS = 16;
+  localparam int AHEAD_SLOTS = 20;
 
   // partition pin timing in cycles after in_slot
   localparam int ALIGN_CYCLES = 15;

@@ -159,9 +159,6 @@ module dcb_tb;
   int sample_i [BRANCHES];
   int sample_q [BRANCHES];
 
-  // q of the last four windows as QUALH and QUALL hold it, also for a report that is not valid
-  longint window_q [4][BRANCHES];
-
   // configuration as written, for the models of new segments
   int cfg_k = 8;
   int cfg_margin = 2;
@@ -198,6 +195,10 @@ module dcb_tb;
   // per input slot, branch 0's transmit index and the model's lock
   longint record_source [];
   bit record_lock [];
+
+  // per input slot and branch, the sample as captured, while a test asks for it
+  int trace_i [];
+  int trace_q [];
 
   longint last_valid_cycle = -1;
   int interval_min = 1000;
@@ -284,12 +285,15 @@ module dcb_tb;
         br_q[b] = br_valid[b] ? 16'(sample_q[b]) : 16'($urandom);
       end
 
+      if (counting && counter_slot < trace_i.size() / BRANCHES)
+        for (int b = 0; b < BRANCHES; b++) begin
+          trace_i[counter_slot * BRANCHES + b] = in_step[b] ? sample_i[b] : 0;
+          trace_q[counter_slot * BRANCHES + b] = in_step[b] ? sample_q[b] : 0;
+        end
+
       if (counting && model != null) begin
         expect_t e;
         model.step(sample_i, sample_q, in_step);
-        if (model.t % SYMBOL_LEN == 0)
-          for (int b = 0; b < BRANCHES; b++)
-            window_q[int'((model.t / SYMBOL_LEN - 1) % 4)][b] = model.peak_q[b] & 31'h7fffffff;
         e.cycle = cycle + LATENCY;
         e.slot = counter_slot;
         e.push = cycle;
@@ -1395,7 +1399,7 @@ module dcb_tb;
       fail($sformatf("%s: model has no report of window %0d", what, window));
     for (int b = 0; b < BRANCHES; b++) begin
       longint quality;
-      quality = model.report_valid[w][b] ? model.report_q[w][b] : window_q[w][b];
+      quality = model.search_q[w][b];
       expected_value[0] = 16'(model.report_peak[w][b]);
       expected_value[1] = 16'(quality >> 16);
       expected_value[2] = 16'(quality);
@@ -1406,6 +1410,52 @@ module dcb_tb;
           fail($sformatf("%s: window %0d branch %0d register %0d reads 0x%04x, expected 0x%04x", what, window, b,
                          index, data[15:0], expected_value[index - 1]));
       end
+    end
+  endtask
+
+  // PEAK of every branch once per window, against the symbol ends of the stimulus
+  int peak_end [BRANCHES];
+  longint peak_window = -1;
+
+  // OFDM samples vary in amplitude, so the last few of a prefix can add less to q than the unmatched
+  // products next to the peak. The largest q then lies up to 7 samples from the symbol end in ofdm_edge.
+  localparam int PEAK_SPREAD = 8;
+
+  task automatic check_peaks(string what);
+    longint window;
+    string line;
+    if (peak_window < 0 || !counting || model == null ||
+        model.t < SYMBOL_LEN * (peak_window + 1) + READY_SLOTS + 40)
+      return;
+
+    window = (model.t - (SYMBOL_LEN - 1 + READY_SLOTS)) / SYMBOL_LEN;
+    if (window != peak_window || model.t % SYMBOL_LEN >= SYMBOL_LEN - 400) begin
+      fail($sformatf("%s: PEAK of window %0d not read before slot %0d", what, peak_window, model.t));
+      peak_window = window + 1;
+      return;
+    end
+
+    line = "";
+    for (int b = 0; b < BRANCHES; b++) begin
+      logic [31:0] data;
+      int value;
+      int miss;
+      read_register(pair_address(b, 1), data);
+      value = int'(data[10:0]);
+      miss = (value - peak_end[b] + SYMBOL_LEN + SYMBOL_LEN / 2) % SYMBOL_LEN - SYMBOL_LEN / 2;
+      if (miss < -PEAK_SPREAD || miss > PEAK_SPREAD)
+        fail($sformatf("%s: window %0d branch %0d PEAK reads %0d, expected the symbol end %0d +- %0d", what, window,
+                       b, value, peak_end[b], PEAK_SPREAD));
+      line = {line, $sformatf(" %0d", value)};
+    end
+    $display("%s: window %0d PEAK of branches 0 to 7:%s", what, window, line);
+    peak_window++;
+  endtask
+
+  task automatic wait_peaks(longint slot, string what);
+    while (!(counting && counter_slot >= slot)) begin
+      @(negedge clk);
+      check_peaks(what);
     end
   endtask
 
@@ -1840,6 +1890,289 @@ module dcb_tb;
     check_tag_spacing(0);
   endtask
 
+  task automatic run_ofdm_edge();
+    int late [3] = '{4, 6, 7};
+    int first;
+    longint body;
+    int edge_slot [BRANCHES];
+    longint lock_slot;
+    longint boundary;
+    int offset_min;
+    int offset_max;
+    real energy [2];
+
+    if (traffic) begin
+      core_reset(9);
+    end else begin
+      bring_up();
+      start_traffic();
+    end
+    wait_slot(0);
+
+    // branches 4, 6 and 7 ten samples late, so that their symbols end just past the window edge
+    stim = new(31);
+    stim.ofdm = 1'b1;
+    stim.noise = 60.0;
+    stim.frequency = 3.0e-5;
+    spread_branches('{0, 0, 0, 0, 10, 0, 10, 10});
+    stim.gain = '{1.0, 0.95, 0.92, 0.9, 0.86, 0.88, 0.83, 0.8};
+
+    // Window 1 is the first valid one, so no head verdict drops the fall of the peak at slot 1,150 from
+    // its head. The symbol ending in window 1 is made weaker, so that this fall is window 1's largest q.
+    stim.weak_symbol = 1;
+    stim.weak_ratio = 0.8;
+
+    // Slot t of branch b carries tx[segment_offset + t - lag + LEAD], and a symbol ends 1,151 samples
+    // after its prefix starts, so the first group's symbols end at window index 1,150.
+    first = int'(segment_offset) + LEAD + (SYMBOL_LEN - 2) - (SYMBOL_LEN - 1);
+    stim.transmit(int'(segment_offset) + 56 * SYMBOL_LEN, first);
+    $display("ofdm_edge: OFDM body RMS %0.1f (I) and %0.1f (Q) per component", stim.ofdm_rms_i, stim.ofdm_rms_q);
+    if (stim.ofdm_rms_i < 2450.0 || stim.ofdm_rms_i > 2550.0 || stim.ofdm_rms_q < 2450.0 || stim.ofdm_rms_q > 2550.0)
+      fail($sformatf("ofdm_edge: OFDM body RMS %0.1f, %0.1f, expected 2,500", stim.ofdm_rms_i, stim.ofdm_rms_q));
+
+    // symbol ends as the branches see them, from the first body start
+    body = first;
+    while (!stim.body_start[body])
+      body++;
+    for (int b = 0; b < BRANCHES; b++)
+      edge_slot[b] = int'((body + DELAY_LINE_LEN - 1 - LEAD + stim.lag[b] - segment_offset) % SYMBOL_LEN);
+    $display("ofdm_edge: symbols end at window index %0d on branch 0 and %0d on branch 4", edge_slot[0], edge_slot[4]);
+    if (edge_slot[0] != SYMBOL_LEN - 2 || edge_slot[4] != 8)
+      fail($sformatf("ofdm_edge: symbols end at %0d and %0d, expected 1150 and 8", edge_slot[0], edge_slot[4]));
+
+    // prefix energy of branch 0's symbols ending at slots 1,150 and 2,302
+    foreach (energy[k]) begin
+      longint start;
+      start = segment_offset + LEAD - stim.lag[0] + edge_slot[0] + k * SYMBOL_LEN - (SYMBOL_LEN - 1);
+      energy[k] = 0.0;
+      for (longint m = start; m < start + CP_LEN; m++)
+        energy[k] += real'(stim.tx_i[m]) * real'(stim.tx_i[m]) + real'(stim.tx_q[m]) * real'(stim.tx_q[m]);
+    end
+    $display("ofdm_edge: prefix energy %0.4g of the symbol ending at slot %0d, %0.4g of the one ending at slot %0d",
+             energy[0], edge_slot[0], energy[1], edge_slot[0] + SYMBOL_LEN);
+    if (energy[1] > 0.85 * energy[0])
+      fail($sformatf("ofdm_edge: prefix energy %0.4g of the symbol ending in window 1, expected at most 85%% of %0.4g",
+                     energy[1], energy[0]));
+
+    // PEAK from window 1, the first valid one, to the last read
+    peak_end = edge_slot;
+    peak_window = 1;
+
+    set_delay(500);
+    set_ctrl(8, 2);
+    set_all_loops(1, 1);
+
+    while (!model.lock && counter_slot < 6 * SYMBOL_LEN) begin
+      @(negedge clk);
+      check_peaks("ofdm_edge");
+    end
+    if (!model.lock) begin
+      fail("ofdm_edge: no lock");
+      peak_window = -1;
+      return;
+    end
+    lock_slot = counter_slot;
+    $display("ofdm_edge: locked at slot %0d", lock_slot);
+
+    wait_peaks(lock_slot + 4 * SYMBOL_LEN, "ofdm_edge");
+    wait_quiet();
+    set_all_loops(4, 2);
+    wait_peaks(counter_slot + 24 * SYMBOL_LEN, "ofdm_edge");
+
+    // delay of the late branches against the reference, 300 slots after each boundary
+    offset_min = 1 << 20;
+    offset_max = -(1 << 20);
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] status;
+      logic [31:0] data;
+      int delta [BRANCHES];
+      string line;
+      bit wrong;
+      boundary = model.last_boundary;
+      while (model.last_boundary == boundary) begin
+        @(negedge clk);
+        check_peaks("ofdm_edge");
+      end
+      boundary = model.last_boundary;
+      wait_peaks(boundary + 300, "ofdm_edge");
+
+      read_register(A_STATUS, status);
+      if (!status[17] || status[20:18] != 0)
+        fail($sformatf("ofdm_edge: read %0d after the boundary at slot %0d: STATUS 0x%08x, expected LOCK with REF = 0",
+                       i, boundary, status));
+      for (int b = 0; b < BRANCHES; b++) begin
+        read_register(pair_address(b, 5), data);
+        delta[b] = int'($signed(data[15:0]));
+        if (data[15:0] != 16'(model.delta[b]))
+          fail($sformatf("ofdm_edge: branch %0d DELTA reads %0d, expected %0d", b, delta[b], model.delta[b]));
+      end
+
+      line = "";
+      wrong = 1'b0;
+      foreach (late[j]) begin
+        int offset;
+        offset = delta[late[j]] - delta[0];
+        offset_min = offset < offset_min ? offset : offset_min;
+        offset_max = offset > offset_max ? offset : offset_max;
+        if (offset < -320 - 32 || offset > -320 + 32)
+          wrong = 1'b1;
+        line = {line, $sformatf(" %0d", delta[late[j]])};
+      end
+      $display("ofdm_edge: boundary at slot %0d, DELTA of branch 0 %0d, of branches 4, 6 and 7%s", boundary, delta[0],
+               line);
+      if (wrong)
+        fail($sformatf("ofdm_edge: read %0d after the boundary at slot %0d: DELTA of branches 4, 6 and 7 is%s, expected %0d +- 32",
+                       i, boundary, line, delta[0] - 320));
+    end
+    $display("ofdm_edge: late branches %0d to %0d against branch 0, specified -320 +- 32", offset_min, offset_max);
+    $display("ofdm_edge: PEAK read in windows 1 to %0d", peak_window - 1);
+    peak_window = -1;
+  endtask
+
+  // q of branch b from the captured samples, with the restart at slot 0
+  function automatic void trace_quality(int b, output longint quality []);
+    longint product_r [];
+    longint product_i [];
+    longint sum_r;
+    longint sum_i;
+    int slots;
+    slots = trace_i.size() / BRANCHES;
+    quality = new[slots];
+    product_r = new[slots];
+    product_i = new[slots];
+    sum_r = 0;
+    sum_i = 0;
+    for (int t = 0; t < slots; t++) begin
+      product_r[t] = 0;
+      product_i[t] = 0;
+      if (t >= DELAY_LINE_LEN) begin
+        longint xi;
+        longint xq;
+        longint yi;
+        longint yq;
+        xi = trace_i[t * BRANCHES + b];
+        xq = trace_q[t * BRANCHES + b];
+        yi = trace_i[(t - DELAY_LINE_LEN) * BRANCHES + b];
+        yq = trace_q[(t - DELAY_LINE_LEN) * BRANCHES + b];
+        product_r[t] = (xi * yi + xq * yq + 256) >>> 9;
+        product_i[t] = (xq * yi - xi * yq + 256) >>> 9;
+      end
+      sum_r += product_r[t] - (t >= CP_LEN ? product_r[t - CP_LEN] : 0);
+      sum_i += product_i[t] - (t >= CP_LEN ? product_i[t - CP_LEN] : 0);
+      quality[t] = (sum_r < 0 ? -sum_r : sum_r) + (sum_i < 0 ? -sum_i : sum_i);
+    end
+  endfunction
+
+  // Every symbol ends at window index 1,130, so that window 1, the first valid one after the reset,
+  // opens with the fall of window 0's last peak and has no valid window before it.
+  task automatic run_ofdm_restart();
+    int first;
+    int body;
+    int edge_slot [BRANCHES];
+    real energy [2];
+
+    trace_i = new[5 * SYMBOL_LEN * BRANCHES];
+    trace_q = new[5 * SYMBOL_LEN * BRANCHES];
+    if (traffic) begin
+      core_reset(9);
+    end else begin
+      bring_up();
+      start_traffic();
+    end
+    wait_slot(0);
+
+    // The stream is indexed from slot 0, so that it is the same after any earlier test. Slot 0 itself
+    // still carries the stream before, one of the 107 samples of window 0's last prefix.
+    stim = new(31);
+    stim.origin = segment_offset;
+    stim.ofdm = 1'b1;
+    stim.noise = 60.0;
+    stim.frequency = 3.0e-5;
+    spread_branches('{0, 0, 0, 0, 0, 0, 0, 0});
+    stim.gain = '{1.0, 0.95, 0.92, 0.9, 0.86, 0.88, 0.83, 0.8};
+    stim.weak_symbol = 1;
+    stim.weak_ratio = 0.8;
+    first = LEAD + 1130 - (SYMBOL_LEN - 1);
+    stim.transmit(6 * SYMBOL_LEN, first);
+
+    // symbol ends from the first body start
+    body = first;
+    while (!stim.body_start[body])
+      body++;
+    for (int b = 0; b < BRANCHES; b++) begin
+      edge_slot[b] = (body + DELAY_LINE_LEN - 1 - LEAD + stim.lag[b]) % SYMBOL_LEN;
+      if (edge_slot[b] != 1130)
+        fail($sformatf("ofdm_restart: branch %0d symbols end at window index %0d, expected 1130", b, edge_slot[b]));
+    end
+    $display("ofdm_restart: symbols end at window index %0d on every branch", edge_slot[0]);
+
+    // prefix energy of the symbols ending in windows 0 and 1
+    foreach (energy[k]) begin
+      int start;
+      start = LEAD + edge_slot[0] + k * SYMBOL_LEN - (SYMBOL_LEN - 1);
+      energy[k] = 0.0;
+      for (int m = start; m < start + CP_LEN; m++)
+        energy[k] += real'(stim.tx_i[m]) * real'(stim.tx_i[m]) + real'(stim.tx_q[m]) * real'(stim.tx_q[m]);
+    end
+    $display("ofdm_restart: prefix energy %0.4g of the symbol ending at slot %0d, %0.4g of the one ending at slot %0d",
+             energy[0], edge_slot[0], energy[1], edge_slot[0] + SYMBOL_LEN);
+    if (energy[1] > 0.85 * energy[0])
+      fail($sformatf("ofdm_restart: prefix energy %0.4g in window 1, expected at most 85%% of %0.4g", energy[1],
+                     energy[0]));
+
+    // PEAK of window 1, then QUALH and QUALL against the tail's q while window 1 is the latest ready
+    peak_end = edge_slot;
+    peak_window = 1;
+    wait_peaks(2 * SYMBOL_LEN + SYMBOL_LEN / 2, "ofdm_restart");
+
+    // window 1 must hold the case: the fall as the main search's maximum and an owned tail
+    for (int b = 0; b < BRANCHES; b++) begin
+      logic [31:0] high;
+      logic [31:0] low;
+      longint quality [];
+      longint main_q;
+      longint tail_q;
+      longint next_q;
+      int main_slot;
+      int tail_slot;
+      trace_quality(b, quality);
+      main_q = -1;
+      tail_q = -1;
+      next_q = -1;
+      main_slot = -1;
+      tail_slot = -1;
+      for (int i = 0; i < SYMBOL_LEN; i++) begin
+        if (i < DELAY_LINE_LEN && quality[SYMBOL_LEN + i] > main_q) begin
+          main_q = quality[SYMBOL_LEN + i];
+          main_slot = i;
+        end
+        if (i >= DELAY_LINE_LEN && quality[SYMBOL_LEN + i] > tail_q) begin
+          tail_q = quality[SYMBOL_LEN + i];
+          tail_slot = i;
+        end
+        if (i < 20 && quality[2 * SYMBOL_LEN + i] > next_q)
+          next_q = quality[2 * SYMBOL_LEN + i];
+      end
+      $display("ofdm_restart: window 1 branch %0d main search q %0d at slot %0d, tail q %0d at slot %0d, %0d next",
+               b, main_q, main_slot, tail_q, tail_slot, next_q);
+      if (main_q <= tail_q || main_q >= 2 * tail_q || main_slot >= tail_slot - DELAY_LINE_LEN || next_q > tail_q)
+        fail($sformatf("ofdm_restart: window 1 branch %0d does not open with a larger fall before an owned tail", b));
+      read_register(pair_address(b, 2), high);
+      read_register(pair_address(b, 3), low);
+      if ({high[14:0], low[15:0]} != 31'(tail_q))
+        fail($sformatf("ofdm_restart: window 1 branch %0d QUALH and QUALL read %0d, expected the tail's q %0d", b,
+                       {high[14:0], low[15:0]}, tail_q));
+    end
+    trace_i.delete();
+    trace_q.delete();
+
+    // PEAK of windows 2 and 3
+    wait_peaks(4 * SYMBOL_LEN + SYMBOL_LEN / 2, "ofdm_restart");
+    if (peak_window != 4)
+      fail($sformatf("ofdm_restart: PEAK read in windows 1 to %0d, expected 1 to 3", peak_window - 1));
+    peak_window = -1;
+  endtask
+
   task automatic run_valid_slip();
     logic [1:0] response;
     spread_branches('{0, 2, -3, 1, -1, 3, -2, 2});
@@ -2177,6 +2510,10 @@ module dcb_tb;
 
     foreach (tests[i]) begin
       watchdog_cycle = cycle + 16 * SYMBOL_LEN * 4;
+
+      // ofdm_edge settles its timing loops over about 47 windows
+      if (tests[i] == "ofdm_edge")
+        watchdog_cycle = cycle + 56 * SYMBOL_LEN * 4;
       run_test(tests[i]);
     end
     verdict();
@@ -2191,6 +2528,8 @@ module dcb_tb;
       "carrier_phase": run_carrier_phase();
       "rank_swap": run_rank_swap();
       "window_edge": run_window_edge();
+      "ofdm_edge": run_ofdm_edge();
+      "ofdm_restart": run_ofdm_restart();
       "valid_slip": run_valid_slip();
       "delay_limits": run_delay_limits();
       "bist_traffic": run_bist_traffic();

@@ -5,6 +5,7 @@ package dcb_tb_pkg;
   localparam real PI = 3.14159265358979;
   localparam int LEAD = 64;
   localparam int SHARP_SPAN = 8;
+  localparam int OFDM_BINS = 300;
 
   function automatic int round_real(real x);
     return x >= 0.0 ? $rtoi(x + 0.5) : -$rtoi(-x + 0.5);
@@ -21,12 +22,20 @@ package dcb_tb_pkg;
     real gain [BRANCHES];
     real phase_deg [BRANCHES];
     int lag [BRANCHES];
+    longint origin;
     real swing [BRANCHES];
     real swing_period;
     real noise;
     real noise_gain [BRANCHES];
     real frequency;
     bit sharp;
+    bit ofdm;
+    int weak_symbol;
+    real weak_ratio;
+    real ofdm_rms_i;
+    real ofdm_rms_q;
+    real cos_table [DELAY_LINE_LEN];
+    real sin_table [DELAY_LINE_LEN];
     bit [31:0] state;
 
     function new(int seed);
@@ -34,7 +43,17 @@ package dcb_tb_pkg;
       amplitude = 2500;
       noise = 40.0;
       frequency = 0.0;
+      origin = 0;
       sharp = 1'b0;
+      ofdm = 1'b0;
+      weak_symbol = -1;
+      weak_ratio = 1.0;
+      ofdm_rms_i = 0.0;
+      ofdm_rms_q = 0.0;
+      for (int k = 0; k < DELAY_LINE_LEN; k++) begin
+        cos_table[k] = $cos(2.0 * PI * real'(k) / real'(DELAY_LINE_LEN));
+        sin_table[k] = $sin(2.0 * PI * real'(k) / real'(DELAY_LINE_LEN));
+      end
       for (int b = 0; b < BRANCHES; b++) begin
         gain[b] = 1.0;
         phase_deg[b] = 0.0;
@@ -68,6 +87,36 @@ package dcb_tb_pkg;
       im = round_real(1.41421356 * real'(amplitude) * $sin(angle));
     endfunction
 
+    // qpsk on bins 1 to 300 and -300 to -1 by a direct inverse DFT, amplitude RMS per component
+    function void ofdm_symbol(output int re [DELAY_LINE_LEN], output int im [DELAY_LINE_LEN]);
+      int bin [2 * OFDM_BINS];
+      real value_i [2 * OFDM_BINS];
+      real value_q [2 * OFDM_BINS];
+      real scale;
+      for (int j = 0; j < 2 * OFDM_BINS; j++) begin
+        bit [31:0] bits;
+        bits = next_bits();
+        bin[j] = j < OFDM_BINS ? j + 1 : DELAY_LINE_LEN - 2 * OFDM_BINS + j;
+        value_i[j] = bits[31] ? 1.0 : -1.0;
+        value_q[j] = bits[30] ? 1.0 : -1.0;
+      end
+      scale = real'(amplitude) / $sqrt(2.0 * OFDM_BINS);
+      for (int n = 0; n < DELAY_LINE_LEN; n++) begin
+        real sum_i;
+        real sum_q;
+        sum_i = 0.0;
+        sum_q = 0.0;
+        for (int j = 0; j < 2 * OFDM_BINS; j++) begin
+          int k;
+          k = (bin[j] * n) % DELAY_LINE_LEN;
+          sum_i += value_i[j] * cos_table[k] - value_q[j] * sin_table[k];
+          sum_q += value_i[j] * sin_table[k] + value_q[j] * cos_table[k];
+        end
+        re[n] = round_real(scale * sum_i);
+        im[n] = round_real(scale * sum_q);
+      end
+    endfunction
+
     // cyclic prefix of symbol k, the standard 128 beyond the list
     function int prefix_of(int k);
       return k < cp_length.size() ? cp_length[k] : CP_LEN;
@@ -81,6 +130,10 @@ package dcb_tb_pkg;
       int last_q [DELAY_LINE_LEN];
       int n;
       int k;
+      real energy_i;
+      real energy_q;
+      real prefix_energy;
+      real previous_energy;
       tx_i = new[samples];
       tx_q = new[samples];
       body_start = new[samples];
@@ -90,6 +143,9 @@ package dcb_tb_pkg;
       end
       n = first;
       k = 0;
+      energy_i = 0.0;
+      energy_q = 0.0;
+      previous_energy = 0.0;
       for (int i = 0; i < DELAY_LINE_LEN; i++) begin
         last_i[i] = first - DELAY_LINE_LEN + i >= 0 ? tx_i[first - DELAY_LINE_LEN + i] : 0;
         last_q[i] = first - DELAY_LINE_LEN + i >= 0 ? tx_q[first - DELAY_LINE_LEN + i] : 0;
@@ -97,8 +153,32 @@ package dcb_tb_pkg;
       while (n < samples) begin
         int cp;
         cp = prefix_of(k);
-        for (int i = 0; i < DELAY_LINE_LEN; i++) begin
-          body_value(body_i[i], body_q[i]);
+        if (ofdm) begin
+          ofdm_symbol(body_i, body_q);
+
+          // the weak symbol's prefix carries weak_ratio of the energy of the prefix before it
+          prefix_energy = 0.0;
+          for (int i = DELAY_LINE_LEN - cp; i < DELAY_LINE_LEN; i++)
+            prefix_energy += real'(body_i[i]) * real'(body_i[i]) + real'(body_q[i]) * real'(body_q[i]);
+          if (k == weak_symbol && k > 0) begin
+            real scale;
+            scale = $sqrt(weak_ratio * previous_energy / prefix_energy);
+            for (int i = 0; i < DELAY_LINE_LEN; i++) begin
+              body_i[i] = round_real(scale * real'(body_i[i]));
+              body_q[i] = round_real(scale * real'(body_q[i]));
+            end
+            prefix_energy *= scale * scale;
+          end
+          previous_energy = prefix_energy;
+
+          for (int i = 0; i < DELAY_LINE_LEN; i++) begin
+            energy_i += real'(body_i[i]) * real'(body_i[i]);
+            energy_q += real'(body_q[i]) * real'(body_q[i]);
+          end
+        end else begin
+          for (int i = 0; i < DELAY_LINE_LEN; i++) begin
+            body_value(body_i[i], body_q[i]);
+          end
         end
 
         // With a magnitude of |re| + |im|, one unmatched product next to the 127 matched ones
@@ -128,9 +208,13 @@ package dcb_tb_pkg;
         n += DELAY_LINE_LEN;
         k++;
       end
+      if (ofdm && k > 0) begin
+        ofdm_rms_i = $sqrt(energy_i / real'(k * DELAY_LINE_LEN));
+        ofdm_rms_q = $sqrt(energy_q / real'(k * DELAY_LINE_LEN));
+      end
     endfunction
 
-    // branch b at receive index n sees tx[n - lag + LEAD]
+    // branch b at receive index n sees tx[n - origin - lag + LEAD]
     function void branch_sample(int b, longint n, output int xi, output int xq);
       longint m;
       real si;
@@ -139,7 +223,7 @@ package dcb_tb_pkg;
       real re;
       real im;
       real level;
-      m = n - lag[b] + LEAD;
+      m = n - origin - lag[b] + LEAD;
       si = 0.0;
       sq = 0.0;
       if (m >= 0 && m < tx_i.size()) begin
