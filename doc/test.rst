@@ -83,29 +83,29 @@ partition, so its length at the pins is that of the partition chain.
 ============= ============= ========= ======= ================
 ``scan_in``   ``scan_out``  level     chain   flops
 ============= ============= ========= ======= ================
-0             0             u_pair0   0       1,095
-1             1             u_pair0   1       1,095
-2             2             u_pair0   2       1,095
-3             3             u_pair1   0       1,095
-4             4             u_pair1   1       1,095
-5             5             u_pair1   2       1,095
-6             6             u_pair2   0       1,095
-7             7             u_pair2   1       1,095
-8             8             u_pair2   2       1,095
-9             9             u_pair3   0       1,095
-10            10            u_pair3   1       1,095
-11            11            u_pair3   2       1,095
-12            12            top       0       843 and one lockup latch
-13            13            top       1       843
-14            14            top       2       843
-15            15            top       3       844
+0             0             u_pair0   0       1,166
+1             1             u_pair0   1       1,166
+2             2             u_pair0   2       1,167
+3             3             u_pair1   0       1,166
+4             4             u_pair1   1       1,166
+5             5             u_pair1   2       1,167
+6             6             u_pair2   0       1,166
+7             7             u_pair2   1       1,166
+8             8             u_pair2   2       1,167
+9             9             u_pair3   0       1,166
+10            10            u_pair3   1       1,166
+11            11            u_pair3   2       1,167
+12            12            top       0       856
+13            13            top       1       856
+14            14            top       2       856
+15            15            top       3       856
 ============= ============= ========= ======= ================
 
 The lengths are those measured by the scan shift simulation on the final
-netlists (Verification, Netlist simulations), and they equal the counts
-traced through the netlists. A partition holds 3,285 scan flops and the top
-3,373. A load or unload takes 1,095 shift cycles, set by the partition
-chains, which is 43.8 us at 25 MHz.
+netlists of runs p25 and t51 (Verification, Netlist simulations). A
+partition holds 3,499 scan flops and the top 3,424. A load or unload takes
+1,167 shift cycles, set by the partition chains, which is 46.7 us at
+25 MHz.
 
 Chain order
 ~~~~~~~~~~~

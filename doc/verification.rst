@@ -117,8 +117,9 @@ bench in ``tb``.
 Results
 -------
 
-The figures below come from the sign-off runs of p24 and t50, whose RTL and
-bench are those of this document. The twelve runs take about 14 s of
+The figures below come from the sign-off run of p25 and the same checks of
+the top run alone on the RTL of commit 2c1a560, whose RTL and bench are
+those of this document. The twelve runs take about 17 s of
 simulation together.
 
 =========== ========================================================= ==========================================
@@ -130,10 +131,10 @@ bench       ``signoff run signoff/dcb.toml --only bench``             12 of 12 r
                                                                       ``output_interval_cycles`` 4,
                                                                       ``bist_cycles`` 5,145 to 5,158 (limit
                                                                       39,999)
-coverage    ``signoff run signoff/dcb.toml --only coverage``          lines 99.5% (1,735 of 1,743),
-                                                                      branches 99.2% (759 of 765)
-coverage    ``signoff run signoff/branch_pair.toml --only coverage``  lines 100% (855 of 855),
-                                                                      branches 100% (403 of 403)
+coverage    ``signoff run signoff/dcb.toml --only coverage``          lines 99.5% (1,756 of 1,764),
+                                                                      branches 99.2% (764 of 770)
+coverage    ``signoff run signoff/branch_pair.toml --only coverage``  lines 100% (876 of 876),
+                                                                      branches 100% (408 of 408)
 mutants     ``signoff run signoff/dcb.toml --only mutants``           28 of 30 over all modules (bar 26),
                                                                       19 of 20 in control logic (bar 14)
 mutants     ``signoff run signoff/branch_pair.toml --only mutants``   27 of 30 over all modules (bar 26),
@@ -207,7 +208,9 @@ after axi_aresetn rose`` (66 errors). ``bvalid`` without reset, tried in a
 copy of the RTL, passed the previous bench and fails the same check with
 ``bvalid 1`` (33 errors).
 
-The survivors below were traced against every input that the top can give,
+The partition catches 27 of 30 and 17 of 20 in the sign-off run of p25
+(RTL of commit 2c1a560). The survivors below were traced against every input
+that the top can give,
 including a core reset in mid-traffic, an access in the first cycle after a
 reset, BIST runs and any weights and samples. None of them changes a port or
 a register of the register map, so they stay listed without a test.
@@ -264,6 +267,21 @@ reset                           value, so D does not change, and the phase sum t
                                 is zero (outputs zero after the restart, no reference). Its angle is 0,
                                 so theta stays 0.
 =============================== ========================================================================
+
+The sign-off run of p25, with the split peak search, drew the partition's
+survivors above (``slot_delay[4]``, the ready report's valid flag in lane 1's
+``window_valid``, ``!s1_next_jump``, the delay gate enable and
+``boundary_in_two``) and one in the new logic, which stays without a test. In
+``main_is_fall`` the constant 1,024 read as 1,025 (``{1'b0, final_peak} +
+12'(SYMBOL_LEN - CP_LEN)``) changes the choice only when the main search's
+maximum lies exactly 1,025 slots before the tail's and is at least the
+tail's q, since a larger tail is taken by the first term either way. That
+slot is the last of the fall of the previous copy of the tail's peak, which
+holds one of its 128 products there, so with a symbol in the window the
+tail's owned peak is larger and the mutant cannot show. It can show on a
+branch that carries noise alone, where both choices report noise. A bench
+run would need such a branch with the two maxima 1,025 slots apart, which no
+run sets up.
 
 Flow checks
 -----------

@@ -87,3 +87,5 @@ p23,branch_pair,"RTL of 4a65cd0 with the partition's antenna diodes, a diode whe
 p24,branch_pair,"p23's clock tree with a diode for every target and the ECO stage's pass over small drivers (make branch_pair-final NUM_CORES=8, stages from global routing)",6_final,0.066,0.00,0.054,0,0,35408,603437,"1,159 diodes; ECO -0.289 ns, -0.090 ns after routing, +0.066 ns after 9 buffers beside small drivers; SIGNOFF PASS, 29 checks, --record; strict antenna check: 8 standing items at 200.2 (runs/p23_t49_antenna_diodes.rst)"
 t49,dcb,"RTL of 4a65cd0 (make dcb-final NUM_CORES=8 from an empty top build folder, on p24's views)",6_final,0.059,0.00,0.042,0,0,25691,,"every stage once; routed -0.860 ns, ECO rounds -1.832, -1.465, -1.383 ns; final stage +0.059 ns; sign-off's clocks check failed (a clock pin buffer moved 1,524 um from its register, 0.201 ns at the typical corner), run stopped; strict antenna check: 20 standing at up to 201.9 (runs/p23_t49_antenna_diodes.rst)"
 t50,dcb,t49's database with the final stage of a64462c (clock pin buffers start on their registers),6_final,0.059,0.00,0.033,0,0,25691,571162,"clock pin buffers 3.8 to 9.0 um from their registers; SIGNOFF PASS, 30 checks, --record; strict antenna check: 20 standing at up to 201.9; netlist simulations and reports pass (runs/p23_t49_antenna_diodes.rst)"
+p25,branch_pair,"2c1a560 with the ECO stage of 515feb1 (make branch_pair-final NUM_CORES=8 from an empty build folder; the ECO stage run three times on the same routed database)",6_final,0.041,0.00,0.039,0,0,36962,630958,"global routing -0.239 ns after repair; routed extraction -0.560 ns; ECO repair stopped with RSZ-0074 on the extraction and ran on the global route's estimate (-0.026 ns); -0.558 ns after routing, +0.041 ns after 13 buffers beside small drivers; SIGNOFF PASS, 29 checks, --record; strict antenna check: no item (runs/p25_t51_peak_search.rst)"
+t51,dcb,"t50's database with the final stage run again on p25's views (make do-6_report; RTL of 2c1a560, top unchanged)",6_final,0.061,0.00,0.042,0,0,25691,,"final stage from t49's filled database (-1.383 ns): 25 buffers, three clock pin buffers 3.8 to 9.0 um from their registers, +0.061 ns; flat timing with p25 +0.041 ns, hold +0.035 ns; sign-off: 26 checks passed, drc and lvs not finished at the time of the record; strict antenna check: 12 standing at 201.9 (runs/p25_t51_peak_search.rst)"

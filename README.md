@@ -20,38 +20,46 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The present design (the AXI slave's take rule, with the AXI port's reset,
-the symbol tag, the partition's first slot, the timed `scan_en` network and
-the per-corner views of earlier runs, and now antenna diodes at the
-partition's inputs and SRAMs) is laid out as partition p24 and top t50,
-signed off by `signoff run` at both levels and checked with the project's
-own scripts (run record "Runs p23, p24 and t49: antenna diodes at the
-partition's inputs and SRAMs"):
+The present design, with the split peak search of the partition (plan, Peak
+search and report), is laid out as partition p25 and top t51, signed off by
+`signoff run` at both levels and checked with the project's own scripts
+(run record "Runs p25 and t51: the split peak search"):
 
-* Partition, run p24: SIGNOFF PASS (29 checks; setup +0.066 ns, hold
-  +0.054 ns) (`runs/reports/p24_branch_pair_signoff.txt`).
-* Top, run t50: SIGNOFF PASS (30 checks, lock, levels, drc with all decks and lvs included; setup +0.059 ns, hold +0.033 ns) (`runs/reports/t50_dcb_signoff.txt`).
+* Partition, run p25: SIGNOFF PASS (29 checks; setup +0.041 ns, hold
+  +0.039 ns) (`runs/reports/p25_branch_pair_signoff.txt`).
+* Top, run t51: `signoff run` with `--record` passed every check that had
+  finished when this was written (26 of them, slack, clocks, electrical,
+  gatesim, mutants, coverage, ir and power among them; the flow's final
+  stage read setup +0.061 ns and hold +0.042 ns); drc, lvs and the checks
+  that follow them were still running, so t51 is not yet signed off
+  (`runs/reports/t51_dcb_signoff_partial.txt`).
 * [signoff/pending](signoff/pending) holds two `tool:` rows, one a level,
   for sign-off's antenna check: it runs `check_antennas` on the routed
   database, which knows a partition and an SRAM only by their LEF, and
-  passes. The project's strict check of each level's GDS (`make antenna`)
-  stands in for it and passes on p24 and t50, with no item over 1.1 times
-  its limit and two gates standing at 200.2 and 201.9 against 200
-  (`runs/reports/p24_t50_antenna.txt`).
-* The project's own checks on those netlists: scan shift through all 16 chains, the four-state reset simulation, memory BIST over all 20 macros (5,146 cycles), flat timing across both levels in every mode and corner (setup +0.059 ns, hold +0.033 ns), the SRAM path report (at least +0.988 ns), the `scan_en` network report and the floorplan report pass
-  (`runs/reports/t50_netlist_sim_and_reports.txt`).
+  passes (signoff 1.6d notes that nothing fails under the rows, and its
+  check is unchanged). The project's strict check of each level's GDS
+  (`make antenna`) stands in for it and passes on p25 (no item) and t51
+  (no item over 1.1 times its limit, one register input at 201.9 against
+  200) (`runs/reports/p25_t51_antenna.txt`).
+* The project's own checks on those netlists: scan shift through all 16
+  chains, the four-state reset simulation, memory BIST over all 20 macros
+  (5,146 cycles), flat timing across both levels in every mode and corner
+  (setup +0.041 ns, hold +0.035 ns), the SRAM path report (at least
+  +0.951 ns) and the `scan_en` network report pass; the floorplan report
+  fails on the partition's utilization, 55.3% against 52.0% at the start of
+  placement, which stands in signoff/pending
+  (`runs/reports/t51_netlist_sim_and_reports.txt`).
 
-The partition p24 is one build from the clock tree of p23, whose RTL and
-earlier stages are the same; p23 was built from an empty folder and missed
-setup by 0.012 ns, which the ECO stage's new pass over small drivers
-mended. The top t49 is one `make dcb-final` from an empty top build folder
-on p24's views, and t50 is t49's database with the final stage run again
-after its clock pin buffers were mended. No single `make signoff` of the
-present commit has run.
+The partition p25 is one `make branch_pair-final` from an empty build
+folder; its ECO stage ran three times on the same routed database while it
+was mended (run record). Its abstract equals p24's, so the top t51 is t50's
+database with the final stage run again on p25's views, and the top's
+stages before the final one are those of t49, built on p24's views. No
+single `make signoff` of the present commit has run.
 
 Release 1.0 ([doc/release.rst](doc/release.rst), runs p14 and t38, signed
 off at commit 88b43dd with `--release` too) stays the released layout. No
-`--release` run was made on p24 and t50, and the strict antenna check was
+`--release` run was made on p25 and t51, and the strict antenna check was
 not run on the release.
 
 Figures below come from the runs in [runs/runs.csv](runs/runs.csv), each
@@ -61,28 +69,28 @@ propagated clocks, 5% derates and 0.26 ns setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.680 ns in every mode and corner | setup +0.066 ns, hold +0.054 ns (p24); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p24, p14 |
-| core clock, top | 8.680 ns in every mode and corner | setup +0.059 ns, hold +0.033 ns, flat +0.059 ns and +0.033 ns (t50); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t50, t38 |
+| core clock, partition | 8.680 ns in every mode and corner | setup +0.041 ns, hold +0.039 ns (p25); setup +0.272 ns, hold +0.065 ns (p14, release 1.0) | p25, p14 |
+| core clock, top | 8.680 ns in every mode and corner | flat +0.041 ns and +0.035 ns, flow's final stage +0.061 ns and +0.042 ns, sign-off's slack check passed (t51); setup +0.059 ns, hold +0.033 ns (t50); setup +0.080 ns, hold +0.010 ns, also flat (t38, release 1.0) | t51, t50, t38 |
 | fixed latency | at most 32 cycles, equal for every branch | 27 cycles on every branch | bench |
 | output interval | one sample every 4 cycles | 4 cycles | bench |
-| memory BIST | under 40,000 cycles | 5,145 to 5,158 cycles in the bench, DONE at the edge that the test description gives; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t50 |
-| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.988 ns, flop to macro +5.405 ns; clock pin to capture flops within 0.07 ns (p24); +0.945 and +5.450 ns (p14) | p24, p14 |
-| partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 35,408 cells after synthesis, 33,568 logic cells (40,111 placed) with `TAPS` = 4, the smallest | p22 |
+| memory BIST | under 40,000 cycles | 5,145 to 5,158 cycles in the bench, DONE at the edge that the test description gives; 5,146 cycles from the start write to DONE on the routed netlists, all 20 macros passing | bench, t51 |
+| SRAM paths | at least 0.2 ns setup slack | macro to flop +0.951 ns, flop to macro +5.051 ns; clock pin to capture flops within 0.07 ns (p25); +0.945 and +5.450 ns (p14) | p25, p14 |
+| partition size | 17,000 cells (first estimate), `TAPS` 4 to 6; planned size now the measured one | 36,962 cells after synthesis (35,408 before the split peak search, 33,568 logic cells and 40,111 placed in p22) with `TAPS` = 4, the smallest | p25, p22 |
 | top size | 12,000 cells (estimate) | 25,691 cells after synthesis, 571,162 um² of cells after routing and the ECO stages (t50); 553,990 um² (t38) | t50, t38 |
 | partition utilization | 52% at the start | 52.0% of the rows (52.8% of the placeable area with 10 um halos); partition die 1,519.68 x 929.88 um | p7 |
 | die | from 52% partition utilization | 1,980 x 3,919.86 um (7.76 mm²) | t35 |
 | channels between partitions | at most 40 um | 36 um | t35 |
-| scan chains | 3 per partition, 4 at the top, within 10% | 1,095 x 3 in each partition; 856 x 4 at the top (t50; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p24, t50 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.67 mV) (p24); top 0.31% (3.69 mV) (t50); 0.06% and 0.30% (p14, t38) | p24, t50, p14, t38 |
-| power | none set | partition 41.5 mW at the typical corner; die 201.8 mW with each partition at its own figure | p24, t50 |
-| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p24 and t50 |
-| line and branch coverage | 90% | top 99.5% and 99.2%; partition 100% and 100% | sign-off of p24 and t50 |
-| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) | p24, t50; p14, t38 (also in the release runs) |
-| antennas | the technology LEF's limits | no item over 1.1 times its limit in the strict check of both levels' GDS; 200.2 and 201.9 standing against 200 | p24, t50 |
+| scan chains | 3 per partition, 4 at the top, within 10% | 1,166, 1,166 and 1,167 in each partition (p25); 856 x 4 at the top (t51; 843, 843, 843, 844 in t38); all 16 shifted in simulation on the routed netlists | p25, t51 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.06% (0.77 mV) (p25); top 0.27% (3.20 mV) (t51); 0.06% and 0.30% (p14, t38) | p25, t51, p14, t38 |
+| power | none set | partition 41.4 mW at the typical corner (p25); die 201.8 mW with each partition at its own figure (t50) | p25, t50 |
+| mutants caught | 26 of 30 and 14 of 20 | top 28 and 19; partition 27 and 17 | sign-off of p25 and t51 |
+| line and branch coverage | 90% | top 99.5% and 99.2% (1,756 of 1,764, 764 of 770); partition 100% and 100% | sign-off of p25 and t51, and `--only coverage` on the top |
+| DRC, LVS | clean | clean at both levels (no marker in any deck; lvs passes) on p25 and t50; t51's drc and lvs not finished | p25, t50; p14, t38 (also in the release runs) |
+| antennas | the technology LEF's limits | no item over 1.1 times its limit in the strict check of both levels' GDS; 201.9 standing against 200 at the top | p25, t51 |
 
 Open items:
 
-* Release 1.1 is not cut: p24 and t50 were not built by one `make signoff`
+* Release 1.1 is not cut: p25 and t51 were not built by one `make signoff`
   (Status), no second build of the present commit has shown that it
   repeats, and no `--release` run was made on them.
 * Against the kit's own standard-cell views (revision 0.1.4), which neither
@@ -93,13 +101,32 @@ Open items:
   tables lie within 14.7 ps of each other, but 392 of 412 input capacitance
   ranges widened by up to 65% (`make liberty-compare`,
   `runs/reports/liberty_views_summary.txt`, design review D35). No closure
-  against those views was tried, and p24 and t50 were not timed with them.
-* The margins are thin: setup +0.066 ns in the partition and +0.059 ns at
-  the top, hold +0.033 ns at the top at the fast corner.
-* Sign-off's antenna check stands open in signoff/pending (Status); two
-  gates stand between the limit and 1.1 times it in the strict check.
-* The chain table of the test description still shows the chains of t42;
-  it is to be written again from a release build.
+  against those views was tried, and p25 and t51 were not timed with them.
+* The margins are thin: setup +0.041 ns and hold +0.039 ns in the
+  partition, setup +0.061 ns and hold +0.042 ns at the top on the flow's
+  extraction (t51), and +0.035 ns of hold in flat timing.
+* The partition's ECO stage repairs on the global route's estimate, because
+  `repair_timing` stopped with RSZ-0074 on p25's routed database whenever
+  the extraction was loaded (run record of p25 and t51); the extraction
+  then judges only the buffers beside small drivers and near-limit pins.
+* Weaknesses of the split peak search, found in its review and left as they
+  are (design review H4, H5): a tail counts as owned when the 20 slots after
+  its window are held for BIST or out of step, and branches on opposite
+  sides of a window edge report different symbols in one window, so ranking
+  and weights compare symbols of different prefix energy. No run places a
+  boundary between slots 20 and 47 of a window, where the window angles
+  and the phase jobs share the CORDIC.
+* Sign-off's antenna check stands open in signoff/pending (Status); one
+  top register input stands between the limit and 1.1 times it in the
+  strict check.
+* The partition starts placement at 55.3% utilization against the 52% of
+  the requirements (signoff/pending, floorplan-report). The split peak
+  search added about 1,550 cells, and the die, which stands at the goal's
+  largest area, was not grown.
+* t51's sign-off had not finished drc and lvs when this was written
+  (Status).
+* The chain lengths of the test description are p25's and t51's; its chain
+  order and positions are those of earlier runs.
 * Weaknesses found and left as they are (design review E7, E14, E15, E17): a
   tagged window within 64 slots of a first lock or a change of D can hold
   that boundary's transients; with q the sum of the magnitudes of Sr and
@@ -111,13 +138,17 @@ Open items:
   (the interface requires the valids low by then). The take rule's term on
   the early reset output, for a first synchronizer stage that settles late,
   is argued in the plan and not simulated.
-* The partition is at about twice its estimated size (35,408 cells after
+* The partition is at about twice its estimated size (36,962 cells after
   synthesis against 17,000) and the top at about twice (25,691 against
   12,000). `TAPS` is at its smallest.
 * Mutants: the top catches 28 of 30 and 19 of 20 in control, the partition
-  27 of 30 and 17 of 20. Every survivor is traced, and those left are
-  argued equivalent in the verification document's Mutation section; none
-  has a formal proof.
+  27 of 30 and 17 of 20. Every survivor is traced in the verification
+  document's Mutation section; all but one are argued to change no port or
+  register, none with a formal proof. The one in the split peak search
+  (the fall rule's constant 1,024 read as 1,025) can show only on a branch
+  that carries noise alone and has no test.
+* The bench's `tag_jump`, `ofdm_edge` and `ofdm_restart` runs repeat the
+  same few lines that reset the core when traffic already runs.
 
 `make pin-order` passes on the final DEFs of p14 and t38 (release 1.0), as on p13 and t35: the committed
 tables (written from p11 and t27) equal what the generator writes from them.
