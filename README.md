@@ -188,8 +188,9 @@ else is installed.
 | `make first-slot` | the top bench's core resets with the first branch valid in each phase of a slot, built with `TAPS` = 6 (`tests/cases/first_slot/run.sh`) |
 | `make layer-rc` | the top's estimate of wire resistance and capacitance per layer (`flow/dcb/layer_rc_fit.tcl`), fitted to the extraction of the top's own routed database; `LAYER_RC_RUN` names the run in its header |
 
-`.ci/run` (`make ci`) took about 23 minutes on a clean clone of commit
-5b2acf4 with an empty HOME, and passed 13 of 13. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
+`.ci/run` (`make ci`) took about 28 minutes on a clean clone of commit
+515feb1 with an empty HOME, while other runs loaded the machine, and passed
+13 of 13. Results go to `build/`. The repository holds the RTL (`rtl/`), the reference
 model (`model/`), the testbenches (`tb/`), the SRAM and cell models that the
 simulations read (`tests/cases/`), constraints by mode (`constraints/`),
 the flow's configuration and hooks (`flow/`), the sign-off configuration
